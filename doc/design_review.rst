@@ -1,0 +1,209 @@
+Bhujia-LZP design review
+========================
+
+The plan was reviewed twice against the requirements by reviewers who had no
+part in it. Each row gives a failing case that was shown on the plan, the fix
+now in the specification, and the test or run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-1
+     - serious
+     - A repeat arc of ``p`` is applied when the head has moved on to ``p+1``
+       or ``p+2``. With rep0 = 8 over "the cow the cat " length 5 is lost and
+       the arc lands two positions late with a back-pointer that does not
+       decode.
+     - Arcs carry their source. The lane shifts its range and match-length
+       prices by the lag. A repeat job copies the 16 bytes of its position at
+       settle.
+     - ``repeats``, ``workload`` against the model. Assertion that source plus
+       length equals the target of every arrival.
+   * - DR-2
+     - serious
+     - A 100-byte candidate at ``p`` restarts the window while the repeat jobs
+       of ``p-1`` and ``p`` are in flight. Their arcs land in the new window
+       and emit a repeat whose bytes do not match.
+     - A long take drops every queued arc and repeat job whose source lies
+       before the target.
+     - ``edges`` (long match with live repeats at ``p-1`` and ``p``).
+       Assertion that no arc from behind the restart point is applied.
+   * - DR-3
+     - serious
+     - A dense segment walks slowly under ``m_seq_tready`` stalls while the
+       next segment parses fast. The segment after that overwrites a
+       back-pointer that the walk still needs.
+     - Segment ``n`` starts only after the walk of ``n-2`` has finished. The
+       interlock tracks the one walk in progress. The walk is budgeted at six
+       cycles a sequence.
+     - ``edges`` (dense, long-match and plain segments) and ``stalls`` with
+       ``m_seq_tready`` throttled. Interlock assertion in the traceback.
+   * - DR-4
+     - serious
+     - A 24-byte repeat at rep0 is taken as 16 plus 8 bytes. The second part
+       has literal length 0, where code 1 means rep1, so it is coded or
+       priced wrongly.
+     - Repeat offsets follow RFC 8878, section 3.1.1.5. At literal length 0
+       the probes use rep1, rep2 and rep0-1, and rep0 is priced as a new
+       offset.
+     - ``repeats`` (24-byte repeat, consecutive matches at rep1, rep2 and
+       rep0-1). Every run decodes its sequences.
+   * - DR-5
+     - serious
+     - With the write lead counted from the settled head, ``p+1`` and ``p+2``
+       settle before ``p``'s probes read, and the input overwrites the word
+       of byte ``p-16,320``.
+     - The lead counts from the oldest position whose probes have not read,
+       in whole words, at most three words ahead.
+     - ``history`` (offsets 16,318 to 16,321 at ``p mod 16`` = 14 and 15).
+       Assertion that no probe reads a word written after its position
+       settled.
+   * - DR-6
+     - serious
+     - At a frame's first positions the initial offsets 1, 4 and 8 probe the
+       previous frame or unwritten history. A candidate with offset 0 makes
+       every later probe match itself.
+     - An arc is issued only with ``1 <= offset <= position``. Each frame
+       starts with 1, 4 and 8. Malformed slots are emptied and counted.
+     - ``malformed`` (frames that end and start with the same run, malformed
+       slots), ``reset_core`` (first frame after reset).
+   * - DR-7
+     - serious
+     - ``rst_n`` falls just after an edge. Ready flops with synchronous reset
+       stay high at the next edge, so a beat is counted as accepted and then
+       lost. ``apb_pready`` alike.
+     - Ready and valid outputs pass through an AND with the reset-released
+       flag of a non-scan synchronizer with asynchronous reset, forced high
+       by ``test_mode``.
+     - ``reset_core``, ``reset_apb``, ``reset_tap``.
+   * - DR-8
+     - serious
+     - A 200-byte candidate at position 10 of a 100-byte frame, taken before
+       ``tlast`` is seen, discards beats of the next frame and leaves every
+       later frame out of step.
+     - A long candidate completes once byte ``p+L-1`` or the frame's last
+       byte is in. ``L`` is clipped at the frame end and counted. Beats are
+       discarded only up to the frame end.
+     - ``malformed`` (byte input held after byte 74, then a second frame,
+       CLIPPED of one, the legal edge length 90).
+   * - DR-9
+     - serious
+     - In shift mode ``clk`` and ``pclk`` were asynchronous, so a lockup latch
+       between them was untimed and a late ``pclk`` loses a bit.
+     - In shift mode both clocks share one waveform with no clock group, and
+       every lockup latch is timed. The integration notes ask for one tester
+       edge for both.
+     - Shift-mode timing at both corners. Scan shift simulation through all
+       17 chains on the routed netlist (not yet run).
+   * - DR-10
+     - serious
+     - At 52% and 1.6:1 a core of 7,000 to 8,000 um2 of cells is shorter than
+       the 168 um history stack and the 166.6 um strips.
+     - Core height fixed at 170.1 um. Width from 52% of the trial netlist.
+       Aspect reported, and listed below about 1.55:1. A logic column along
+       the west edge.
+     - Trial floorplan through global placement with the floorplan check and
+       early sign-off in CI.
+   * - DR-11
+     - serious
+     - Back-to-back 4 KiB frames wait at every frame end for the walk and the
+       rebuild, giving 4.10 cycles per byte.
+     - A frame's first block uses the empty-histogram prices at once. The
+       histograms are cleared during the new frame's first segment.
+     - ``frames4k``, which prints its cycles per byte.
+   * - DR-12
+     - minor
+     - With two lanes a position takes four cycles, so the workload is well
+       over 4.0 cycles per byte.
+     - ``LANES`` is the value nearest 50,000 cells among those that meet the
+       throughput.
+     - ``workload`` at the chosen ``LANES``, trial synthesis.
+   * - DR-13
+     - minor
+     - The literal histogram has no write mask, so a count can write back
+       over a half that the builder has just cleared.
+     - The builder clears the old half while the count pipeline is held.
+     - ``workload`` and ``stalls`` (later blocks' literal prices against the
+       model).
+   * - DR-14
+     - minor
+     - Candidate order was stated two ways. (5,000, 8) then (40, 20) priced
+       lengths 3 to 8 at the far offset.
+     - Candidates come nearest first. Each covers the lengths above the
+       longest earlier one.
+     - ``repeats`` (beats in both orders).
+   * - DR-15
+     - open
+     - ``p``'s repeat arcs and ``p+2``'s literal can hit ``p+3`` in one cycle.
+       With one lane an entry the twelve-slot count fails.
+     - Each entry ends the cycle with the minimum over every arc that covers
+       it. The trial netlist chooses between disjoint issue and a per-entry
+       minimum.
+     - Window assertion that each entry holds the minimum of the arcs applied
+       to it. Placed timing of the window update.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-16
+     - serious
+     - A long candidate at a segment's last two positions was taken before
+       its length was clipped to the segment end, leaving a match of one or
+       two bytes that the format cannot code.
+     - The length is clipped first. Only a clipped length above 32 is taken
+       at once. A shorter one is an ordinary arc, and none issues below
+       three bytes.
+     - ``edges`` (100-byte candidates at 4094 and 4095).
+   * - DR-17
+     - serious
+     - A block start reached by a literal kept its literal run. Its first
+       sequence has literal length 0 in the new block, so the decoder read
+       repeat code 1 as the second offset.
+     - Every block start counts as literal length zero for repeat codes, the
+       repeat update and the literal-length price.
+     - ``repeats`` (block start at 4096 reached by a literal).
+   * - DR-18
+     - serious
+     - At literal length 0 with rep0 = 1, the third repeat code means offset
+       0, which passed the position test, compared the bytes with themselves
+       and won.
+     - A repeat arc needs an offset of at least 1 as well.
+     - ``repeats`` (frame starting "aaaa" then new data).
+   * - DR-19
+     - serious
+     - A 400-byte candidate waited for byte ``p+399`` while the history
+       write limit held the input at ``p+64``, and the candidate buffer
+       filled at ``p+256``. The parser hung.
+     - The write limit counts from the long candidate's target once it is
+       chosen. Bytes and candidate beats of skipped positions are discarded
+       as they arrive.
+     - ``edges`` and ``workload`` (long candidates with the inputs in step).
+   * - DR-20
+     - serious
+     - With ``m_seq_tready`` registered before the logic sees it, the output
+       flops were loaded without knowing whether the last beat was taken.
+       A beat was sent twice or lost.
+     - ``m_seq_tready`` enables the output registers directly, with a skid
+       stage, and is also captured in a boundary flop. It reads as 1 in
+       internal test.
+     - ``stalls`` (random ``m_seq_tready``) with the bench's stability
+       check.

@@ -1,0 +1,340 @@
+Bhujia-LZP specification
+========================
+
+Bhujia-LZP is one of the 16 LZ77 parsers of the compression accelerator. It
+takes raw bytes and hash-chain match candidates from its match finder, prices
+every path through each 4 KiB segment of a frame, and sends the cheapest path
+to the entropy coder as sequences. It is one flat block in ASAP7, clocked at
+850 MHz (1.176 ns) at the slow corner (SS, 0.63 V, 100 C).
+
+The ports, registers and everything that is seen at them are given in the
+interface description (Bhujia-LZP interface). This document gives the parse
+that the ports must show, the cost model in fixed point, the units and their
+schedules, the clocks, resets and test modes, and the floorplan.
+
+Terms
+-----
+
+A *frame* is the byte stream up to and including the beat with
+``s_byte_tlast``. Its bytes are ``B[0]`` to ``B[N-1]``. A *position* ``q``
+lies before byte ``q``, so a frame has positions 0 to ``N``.
+
+A frame is cut into *segments* of 4096 bytes, the last one shorter, and into
+*blocks* of ``BLOCK_SEGMENTS`` segments, the last one shorter. A segment is
+the unit of traceback. A block is the unit of pricing. Position ``q`` is a
+segment start when ``q mod 4096 = 0`` and a block start when
+``q mod (4096 * BLOCK_SEGMENTS) = 0``. Segment ends are the next segment
+start or ``N``, whichever is less.
+
+An *arc* from position ``q`` covers ``l`` bytes and lands on ``q + l``. A
+literal arc has ``l = 1``. A match arc has ``3 <= l`` and an *offset value*
+``ofv`` in the format's sense (RFC 8878, section 3.1.1.5): 1 to 3 are repeat
+codes and ``o + 3`` is the new offset ``o``.
+
+Parse
+-----
+
+The parse is the cheapest path of arcs through each segment, found by
+settling positions in order. The result is fully defined by the rules below,
+whatever the schedule, so the reference model and the RTL give the same
+sequences bit for bit.
+
+Arrival state
+~~~~~~~~~~~~~
+
+Each position ``q`` holds one *arrival*: a cost ``cost[q]``, a literal-run
+length ``n[q]``, three repeat offsets ``rep[q][0..2]`` and the arc that won.
+
+* Position 0 of a frame: cost 0, ``n = 0``, ``rep = (1, 4, 8)``.
+* A segment start inside a frame keeps ``n`` and ``rep`` of its arrival and
+  its cost is set to 0. Costs are only compared within one segment.
+* A block start is treated as having ``n = 0``, however it was reached. This
+  holds for the repeat-code meaning, the repeat-state update and the
+  literal-length price of every arc out of it.
+
+The effective run length of ``q`` is ``m = 0`` at a block start and ``n[q]``
+elsewhere.
+
+Repeat offsets at a position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three repeat codes at ``q`` mean these offsets:
+
+============  ==================  ==================
+code          ``m > 0``           ``m = 0``
+============  ==================  ==================
+1             ``rep[0]``          ``rep[1]``
+2             ``rep[1]``          ``rep[2]``
+3             ``rep[2]``          ``rep[0] - 1``
+============  ==================  ==================
+
+A code is *usable* at ``q`` when its offset ``o`` satisfies
+``1 <= o <= q``, so no arc reads before the frame or reads itself.
+
+After a match arc with offset value ``ofv`` the new state is:
+
+* ``ofv > 3``: ``rep = (ofv - 3, rep[0], rep[1])``;
+* code 1 with ``m > 0``: unchanged;
+* code 1 with ``m = 0`` or code 2 with ``m > 0``: ``(rep[1], rep[0], rep[2])``;
+* code 2 with ``m = 0`` or code 3 with ``m > 0``: ``(rep[2], rep[0], rep[1])``;
+* code 3 with ``m = 0``: ``(rep[0] - 1, rep[0], rep[1])``.
+
+A match arrival has ``n = 0``. A literal arc keeps ``rep`` and gives
+``n = m + 1``, saturated at 131071.
+
+Arcs out of a settled position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``E`` be the segment end of ``q``. The arcs are:
+
+1. One literal arc to ``q + 1`` when ``q < E``, at
+   ``cost[q] + LP(B[q])``.
+2. Candidates. Slot ``i`` (0 to 3, nearest first) holds offset ``o_i`` and
+   length ``len_i`` after the input stage has emptied malformed slots
+   (offset 0, offset above ``q``, length 1 or 2). Its clipped length is
+   ``L_i = min(len_i, E - q)``. If some ``L_i > 32`` the position takes the
+   long candidate (below) and issues no other arc. Otherwise slot ``i``
+   covers lengths ``max(2, L_0, ..., L_{i-1}) + 1`` to ``L_i``. Its offset
+   value is the lowest usable repeat code whose offset equals ``o_i``, else
+   ``o_i + 3``.
+3. Repeats. For each usable code ``r`` with offset ``o``, the match length
+   ``h_r`` is the number of leading bytes with ``B[q + k] = B[q + k - o]``,
+   for ``k`` from 0, at most 16 and at most ``E - q``. The code covers
+   lengths 3 to ``h_r``.
+
+A match arc of length ``l`` from ``q`` costs
+``cost[q] + LLP(m) + OFP(ofv) + MLP(l)``.
+
+Long candidate
+~~~~~~~~~~~~~~
+
+The long candidate is the slot with the largest ``L_i``, the lowest ``i`` on
+a tie. It lands on ``t = q + L_i`` as the only arrival there, with cost
+``cost[q]``, ``n = 0``, the repeat state after its offset value, and its
+back-pointer. Positions ``q + 1`` to ``t - 1`` are never settled and get no
+back-pointer. Every arc from a position before ``t`` is dropped, so the next
+position to settle is ``t``.
+
+A candidate whose length runs past ``N`` is counted once in ``CLIPPED`` when
+its position settles.
+
+Arrival update
+~~~~~~~~~~~~~~
+
+Each arc into ``t`` carries ``(cost, key)``, where
+``key = 8 * (32 - l) + kind`` for ``l <= 32``. ``kind`` is 0 to 2 for repeat
+codes 1 to 3, 3 to 6 for candidate slots 0 to 3 and 7 for the literal. An arc
+replaces the arrival at ``t`` when its ``(cost, key)`` is lower, compared as
+one number with the cost above the key. The arrival at ``t`` is therefore the
+minimum over all arcs into it, in any order. Equal pairs give equal arrivals.
+
+Segments, blocks and frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the segment end ``E`` settles, the segment's path is walked back from
+``E`` and sent as sequences, last first.
+
+Sequences
+~~~~~~~~~
+
+The walk starts at ``t = E``. While ``t`` is above the segment start:
+
+* A literal arrival at ``t`` with run ``n`` stands for the
+  ``k = min(n, t - S)`` literals before ``t``, where ``S`` is the segment
+  start. At ``E`` such a run is sent as a sequence with literal length ``k``
+  and match length 0. Elsewhere it is the literal length of the match that
+  follows it.
+* A match arrival at ``t`` with length ``l`` and offset value ``ofv`` is sent
+  as a sequence ``(k, l, ofv)`` where ``k`` is the literal count of the
+  arrival at ``t - l`` (0 if that is a match arrival or the segment start).
+
+A sequence with match length 0 carries literals only. The entropy coder adds
+its literal length to the next sequence of the block, so repeat codes are
+read with the literal length counted from the last match of the block.
+
+Prices
+------
+
+Prices are in eighths of a bit. The approximate logarithm of ``x >= 1`` is
+``LG(x) = 8 * e + f``, where ``e`` is the position of the leading one of
+``x`` and ``f`` is the three bits below it (zeros shifted in where ``e < 3``).
+
+For an alphabet of ``A`` symbols whose counts in the previous block are
+``c_s`` (saturated at 65535) with total ``T``:
+``price(s) = LG(T + A) - LG(c_s + 1)``.
+
+===================  ====  =============================================
+table                A     counts
+===================  ====  =============================================
+literal ``LP``       256   every byte of the block, from the input stage
+literal-length code  36    ``LL`` code of every sequence with a match
+match-length code    53    ``ML`` code of every sequence with a match
+offset code          32    offset code of every sequence with a match
+===================  ====  =============================================
+
+Codes follow RFC 8878 (section 3.1.1.3.2.1): the literal-length and
+match-length code tables with their extra bits, and offset code
+``floor(log2(ofv))`` with as many extra bits. Then:
+
+* ``LLP(m) = price(llcode(m)) + 8 * llbits(m)``, with ``m`` at most 131071;
+* ``MLP(l) = price(l - 3)`` for ``l`` from 3 to 32 (codes without extra bits);
+* ``OFP(ofv) = price(ofcode) + 8 * ofcode``.
+
+The first block of a frame uses the prices of empty histograms:
+``LP = 64``, literal-length codes 41, match-length codes 45, offset codes 40.
+Every later block uses the counts of the block before it in the same frame.
+
+Costs are 21-bit unsigned. No segment reaches 2^21 eighths of a bit, since no
+byte costs more than 199 plus the prices of its share of a three-byte match.
+
+Units
+-----
+
+===============  =================  ===============================================
+unit             module             contents
+===============  =================  ===============================================
+input stage      ``lzp_input``      byte and candidate ingress, lookahead, history
+                                    write, candidate buffer, literal count feed
+repeat checker   ``lzp_repeat``     repeat-state store, three probes with rotators,
+                                    match-length compare
+lanes            ``lzp_lanes``      ``LANES`` arc pricing lanes
+window           ``lzp_window``     32 arrival entries, compare and replace
+parse control    ``lzp_parse``      settle, arc issue, scoreboard, restart,
+                                    position counters
+price builder    ``lzp_price``      histograms, ``LG``, literal price table, code
+                                    price registers
+traceback        ``lzp_trace``      back-pointer store, walk, code counts,
+                                    sequence egress
+configuration    ``lzp_apb``        APB registers, counters, crossings
+test             ``lzp_tap``,       TAP controller and data registers, March C-
+                 ``lzp_mbist``      engine for the twelve macros
+===============  =================  ===============================================
+
+Schedule
+~~~~~~~~
+
+The window holds the arrivals of the 32 positions after the head. A position
+settles when it reaches the head and its arrival is final: every arc that can
+land on it has been applied. A position needs at least three cycles. Its
+literal and candidate arcs issue in its first two cycles. Its repeat arcs
+follow from the repeat checker up to seven cycles after it settled, against
+the window as it is then, with the lag from their source taken into the
+lane's range and length prices. A scoreboard holds ``q + 3`` until every
+repeat arc of ``q`` has been applied.
+
+Position ``q`` settles only once bytes up to ``q + 32`` have been received
+or the frame's last byte has, so every clip at the frame's end is known when
+it is used. A long candidate completes once byte ``t - 1`` has been received.
+While it waits, the history write limit counts from ``t``, and the input
+stage discards the bytes and candidate beats of the skipped positions as they
+arrive.
+
+Memories
+~~~~~~~~
+
+==========  ======================  ===========  ==================================
+instances   macro                   unit         use
+==========  ======================  ===========  ==================================
+4           ``fakeram_256x128``     input        history, 16 KiB, word ``w`` in bank
+                                                 ``w mod 4``
+2           ``fakeram_256x64``      input        candidate buffer, 256 positions
+1           ``fakeregfile_64x64``   repeat       repeat state, by position mod 64
+1           ``fakeram7_256x32``     price        literal histogram, two halves
+1           ``fakeram7_128x64``     price        code histogram
+1           ``fakeram7_256x32``     price        literal price table
+2           ``fakeram7_2048x39``    traceback    back-pointers of one segment
+==========  ======================  ===========  ==================================
+
+Each frame starts at a 16-byte word of the history. The input stage writes a
+word once its bytes are in (or the frame has ended) and only while the word
+lies no more than three words after the word of the oldest position whose
+probes have not read. Every offset up to 16,320 bytes is then read intact.
+
+Back-pointers of even segments stand at address ``p - 1`` for segment
+position ``p`` (1 to 4096), of odd segments at ``4096 - p``. The next
+segment writes the addresses that the walk has read. A segment's first write
+waits until the walk of the segment two before it has finished.
+
+Clocks and resets
+-----------------
+
+=========  ==========================================  ====================================
+clock      period                                      contents
+=========  ==========================================  ====================================
+``clk``    1.176 ns (func, capture, bist), 10 ns       everything but the APB registers
+           (shift)                                     and the TAP
+``pclk``   10 ns in every mode                         APB interface and registers
+``tck``    40 ns in every mode                         TAP controller and data registers
+=========  ==========================================  ====================================
+
+The three clocks are asynchronous to each other in func, capture and bist.
+In shift, ``clk`` and ``pclk`` share one waveform (10 ns, rising at 0) and
+every lockup latch between them is timed. ``tck`` stays asynchronous.
+
+Configuration moves from ``pclk`` to ``clk`` by a request and acknowledge
+handshake through two-flop synchronizers and is applied only while the parser
+is idle. Counters move back as a snapshot by the same handshake. BIST start
+moves from ``tck`` to ``clk`` by a toggle through a synchronizer. BIST
+results are static once done, and the TAP captures them only after it has
+seen done through a synchronizer.
+
+Each reset is asserted asynchronously and released synchronously by a
+non-scan synchronizer in its own domain. Its output is the domain's
+reset-released flag and the synchronous reset of the domain's scan flops. The
+ready and valid outputs of a domain are ANDed with its flag, so they fall as
+soon as the reset is asserted. ``test_mode`` forces every flag high and takes
+the scan flops' reset straight from the reset port.
+
+What a reset of one domain does to the others is given in the interface
+description (Resets). After ``rst_n`` the core uses ``BLOCK_SEGMENTS = 32``
+until the APB side has sent CTRL again.
+
+Test
+----
+
+Production test compares the scan-out streams of all 16 parsers bit by bit,
+so every flop must capture the same value in every good parser.
+
+* Boundary chain. The flops of all functional ports form one chain from
+  ``scan_bnd_in`` to ``scan_bnd_out``. With ``test_intest`` high the input
+  boundary flops capture 1 and ``m_seq_tready`` reads as 1 inside. With
+  ``test_mode`` high and ``test_intest`` low (external test) the output
+  boundary flops capture 1.
+* Internal chains. The other scan flops of ``clk`` and ``pclk`` form 16
+  chains whose lengths differ by two flops at most, ordered by placement
+  after global placement, with a lockup latch wherever a chain passes from
+  one clock to the other.
+* No flop captures an unknown. With ``test_mode`` high each SRAM wrapper
+  returns its registered write data XORed with its registered address in
+  place of the macro's output. The TAP is held in Test-Logic-Reset by
+  ``trst_n``, so its outputs into the core are constant.
+* The synchronizers, the TAP controller and its registers stay off the
+  chains.
+* Memory BIST tests all twelve macros at once with March C- at 850 MHz,
+  started and read through the TAP.
+
+Floorplan
+---------
+
+The core is 170.1 um tall (630 rows), set by the 168 um history stack and the
+166.6 um back-pointer strips standing upright. Its width comes from 52%
+starting utilization of the standard cells after scan plus the 15,094 um2 of
+macros. Data flows west to east:
+
+* West. A logic column along the west edge holds the port flops and the
+  ingress. East of it the history banks stand in two stacked pairs, the banks
+  of a pair mirrored so that their pins face a shared channel with the probe
+  rotators. The candidate buffer sits beside them, close to the ``s_cand``
+  pins.
+* Middle. The repeat-state file, the lanes and the window, between the two
+  back-pointer strips, whose pins face the window.
+* East. The traceback between the eastern strip and the east edge, next to
+  the ``m_seq`` pins.
+* North. APB registers, TAP and BIST engine behind the north-edge pins. The
+  price builder's three macros sit north of the lanes.
+
+Pins: ``s_byte_*`` and ``s_cand_*`` on the west edge, ``m_seq_*`` on the east
+edge, APB, TAP, scan, test control, ``pclk``, ``tck`` and the resets on the
+north edge, ``clk`` at the southwest corner. Signals route on M1 to M7. The
+power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh fed
+from bumps at a 50 um pitch for each rail.
