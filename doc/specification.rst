@@ -97,7 +97,8 @@ Let ``E`` be the segment end of ``q``. The arcs are:
    covers lengths ``max(2, L_0, ..., L_{i-1}) + 1`` to ``L_i``. Its offset
    value is the lowest usable repeat code whose offset equals ``o_i``, else
    ``o_i + 3``.
-3. Repeats. For each usable code ``r`` with offset ``o``, the match length
+3. Repeats. For each usable code ``r`` with offset ``o`` up to 16,320 (the
+   reach of the history), the match length
    ``h_r`` is the number of leading bytes with ``B[q + k] = B[q + k - o]``,
    for ``k`` from 0, at most 16 and at most ``E - q``. The code covers
    lengths 3 to ``h_r``.
@@ -115,8 +116,9 @@ back-pointer. Positions ``q + 1`` to ``t - 1`` are never settled and get no
 back-pointer. Every arc from a position before ``t`` is dropped, so the next
 position to settle is ``t``.
 
-A candidate whose length runs past ``N`` is counted once in ``CLIPPED`` when
-its position settles.
+Every well-formed slot whose length runs past ``N`` is counted once in
+``CLIPPED`` when its position settles, whether or not it is taken. Slots of
+skipped positions are counted in neither ``CLIPPED`` nor ``BAD_SLOTS``.
 
 Arrival update
 ~~~~~~~~~~~~~~
@@ -160,14 +162,14 @@ Prices are in eighths of a bit. The approximate logarithm of ``x >= 1`` is
 ``x`` and ``f`` is the three bits below it (zeros shifted in where ``e < 3``).
 
 For an alphabet of ``A`` symbols whose counts in the previous block are
-``c_s`` (saturated at 65535) with total ``T``:
+``c_s`` (saturated at 65535) and ``T`` is the sum of those saturated counts:
 ``price(s) = LG(T + A) - LG(c_s + 1)``.
 
 ===================  ====  =============================================
 table                A     counts
 ===================  ====  =============================================
-literal ``LP``       256   every byte of the block, from the input stage
-literal-length code  36    ``LL`` code of every sequence with a match
+literal ``LP``       256   every byte of the block, skipped ones too
+literal-length code  36    code of the literal length sent with each match
 match-length code    53    ``ML`` code of every sequence with a match
 offset code          32    offset code of every sequence with a match
 ===================  ====  =============================================
