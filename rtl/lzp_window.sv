@@ -1,0 +1,151 @@
+// Arrival window
+
+module lzp_window #(
+  parameter int LANES = 2
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        shift,
+  input  logic                        clear,
+  input  logic [LANES-1:0]            lane_valid,
+  input  logic [LANES-1:0][4:0]       lane_first,
+  input  logic [LANES-1:0][4:0]       lane_last,
+  input  logic [LANES-1:0][2:0]       lane_offset,
+  input  logic [LANES-1:0][2:0]       lane_kind,
+  input  logic [LANES-1:0][12:0]      lane_upper,
+  input  logic [LANES-1:0][31:0][8:0] lane_lower,
+  input  logic [LANES-1:0][20:0]      lane_ofv,
+  input  logic                        lit_valid,
+  input  logic [20:0]                 lit_cost,
+  output logic                        head_valid,
+  output logic [20:0]                 head_cost,
+  output logic [7:0]                  head_key,
+  output logic [20:0]                 head_ofv
+);
+
+  // Literal key: length 1, kind 7
+  localparam logic [7:0] LITERAL_KEY = 8'd255;
+
+  logic [31:0]       entry_valid;
+  logic [31:0][20:0] entry_cost;
+  logic [31:0][7:0]  entry_key;
+  logic [31:0][20:0] entry_ofv;
+
+  logic [32:0]       best_valid;
+  logic [32:0][20:0] best_cost;
+  logic [32:0][7:0]  best_key;
+  logic [32:0][20:0] best_ofv;
+
+  logic [LANES-1:0][12:0] upper_carry;
+  logic [31:0][LANES-1:0] hit;
+  logic [31:0]            arc_valid;
+  logic [31:0][20:0]      arc_cost;
+  logic [31:0][7:0]       arc_key;
+  logic [31:0][20:0]      arc_ofv;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_upper
+    assign upper_carry[lane] = lane_upper[lane] + 13'd1;
+  end
+
+  // Replace an entry with a lower arc
+  // Issue keeps the lanes of one cycle on disjoint entries, so each entry merges its lanes by OR and
+  // needs one compare. The stored arrival wins a tie, so an equal arc never rewrites it.
+  for (genvar e = 0; e < 32; e++) begin : g_entry
+    logic        in_valid;
+    logic [20:0] in_cost;
+    logic [7:0]  in_key;
+    logic [20:0] in_ofv;
+    logic        replace;
+
+    always_comb begin
+      arc_cost[e] = '0;
+      arc_key[e] = '0;
+      arc_ofv[e] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        hit[e][lane] = lane_valid[lane] && 5'(e) >= lane_first[lane] && 5'(e) <= lane_last[lane];
+        if (hit[e][lane]) begin
+          arc_cost[e] |= {lane_lower[lane][e][8] ? upper_carry[lane] : lane_upper[lane], lane_lower[lane][e][7:0]};
+          arc_key[e] |= {5'(6'd32 - 6'(e) - {3'd0, lane_offset[lane]}), lane_kind[lane]};
+          arc_ofv[e] |= lane_ofv[lane];
+        end
+      end
+      arc_valid[e] = hit[e] != '0;
+    end
+
+    // Take the cheaper of the literal and the arc at the first entry
+    if (e == 0) begin : g_literal
+      always_comb begin
+        if (lit_valid && (!arc_valid[0] || {lit_cost, LITERAL_KEY} < {arc_cost[0], arc_key[0]})) begin
+          in_valid = 1'b1;
+          in_cost = lit_cost;
+          in_key = LITERAL_KEY;
+          in_ofv = '0;
+        end else begin
+          in_valid = arc_valid[0];
+          in_cost = arc_cost[0];
+          in_key = arc_key[0];
+          in_ofv = arc_ofv[0];
+        end
+      end
+    end else begin : g_arc
+      assign in_valid = arc_valid[e];
+      assign in_cost = arc_cost[e];
+      assign in_key = arc_key[e];
+      assign in_ofv = arc_ofv[e];
+    end
+
+    assign replace = in_valid && (!entry_valid[e] || {in_cost, in_key} < {entry_cost[e], entry_key[e]});
+    assign best_valid[e] = entry_valid[e] || in_valid;
+    assign best_cost[e] = replace ? in_cost : entry_cost[e];
+    assign best_key[e] = replace ? in_key : entry_key[e];
+    assign best_ofv[e] = replace ? in_ofv : entry_ofv[e];
+  end
+
+  assign best_valid[32] = 1'b0;
+  assign best_cost[32] = '0;
+  assign best_key[32] = '0;
+  assign best_ofv[32] = '0;
+
+  // Shift on a settle, clear on a restart
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      entry_valid <= '0;
+    end else begin
+      for (int e = 0; e < 32; e++) begin
+        entry_valid[e] <= shift ? best_valid[e + 1] : best_valid[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 32; e++) begin
+      entry_cost[e] <= shift ? best_cost[e + 1] : best_cost[e];
+      entry_key[e] <= shift ? best_key[e + 1] : best_key[e];
+      entry_ofv[e] <= shift ? best_ofv[e + 1] : best_ofv[e];
+    end
+  end
+
+  assign head_valid = entry_valid[0];
+  assign head_cost = entry_cost[0];
+  assign head_key = entry_key[0];
+  assign head_ofv = entry_ofv[0];
+
+  // Check the disjoint issue and every applied arc against the kept minimum (DR-15)
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      for (int e = 0; e < 32; e++) begin
+        assert ($onehot0(hit[e]))
+          else $error("window entry %0d reached by more than one lane", e);
+        assert (!entry_valid[e] || {best_cost[e], best_key[e]} <= {entry_cost[e], entry_key[e]})
+          else $error("window entry %0d rose above its stored arrival", e);
+        assert (!arc_valid[e] || {best_cost[e], best_key[e]} <= {arc_cost[e], arc_key[e]})
+          else $error("window entry %0d kept more than its arc", e);
+      end
+      assert (!lit_valid || {best_cost[0], best_key[0]} <= {lit_cost, LITERAL_KEY})
+        else $error("window head entry kept more than the literal");
+      assert (!shift || (!lit_valid && !arc_valid[0]))
+        else $error("an arc reached the head in its settle cycle");
+    end
+  end
+
+endmodule
