@@ -1,0 +1,14 @@
+# Asynchronous resets
+
+# rst_n is asserted asynchronously and released through the core reset synchronizer, so bound it to one core period and drop its hold check.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn is released through its own synchronizer on pclk, so bound it to one pclk period and drop its hold check.
+set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
+set_false_path -hold -from [get_ports presetn]
+
+# trst_n clears the TAP directly and the BIST start synchronizers on clk, so bound it to one period of each and drop its hold check.
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] 40000
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] -to [all_registers -clock clk] $core_period
+set_false_path -hold -from [get_ports trst_n]

@@ -1,0 +1,144 @@
+# Bhujia-LZP sign-off
+
+include = "signoff/bhujia_lzp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/bhujia_lzp.v"
+def = "build/flow/place/placed.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/bist.sdc"]
+
+# Interfaces that stay timed outside the modes of their budgets
+[[timing.port]]
+name = ["s_byte_*", "s_cand_*"]
+modes = ["shift", "capture", "bist"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["m_seq_*"]
+modes = ["shift", "capture", "bist"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["tap_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_bnd_*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "bist"]
+reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n, so that TMS is obeyed from the first tck edge after release; its release is bounded to one tck period in the constraints"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "trst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset inactive during scan"
+
+# Synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.snap_req"]
+reason = "configuration and snapshot request toggles from pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_seen", "u_apb.snap_seen"]
+reason = "acknowledge toggles from clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_toggle"]
+reason = "BIST start toggle from tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "BIST done from clk"
+
+# Data held across a handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.transfer_q"]
+reason = "configuration held on pclk until the request toggle has been taken on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_mask"]
+reason = "BIST mask held on tck until the start toggle has been taken on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+reason = "BIST fail flags are static once done, and tck reads them only after the synchronized done"
