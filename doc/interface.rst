@@ -216,7 +216,8 @@ Each reset is asserted asynchronously and released on its own clock.
        APB side sends CTRL again. APB and TAP keep working.
    * - ``presetn``
      - ``apb_pready`` falls at once. APB registers return to their reset
-       values. The core keeps parsing with its configuration.
+       values, and the APB side then sends CTRL again, which the core applies
+       once it is idle. A frame in progress keeps its configuration.
    * - ``trst_n``
      - The TAP returns to Test-Logic-Reset with IDCODE selected. A running
        BIST completes. The core and APB are unaffected.

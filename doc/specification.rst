@@ -116,8 +116,9 @@ back-pointer. Positions ``q + 1`` to ``t - 1`` are never settled and get no
 back-pointer. Every arc from a position before ``t`` is dropped, so the next
 position to settle is ``t``.
 
-Every well-formed slot whose length runs past ``N`` is counted once in
-``CLIPPED`` when its position settles, whether or not it is taken. Slots of
+Every well-formed slot whose length, clipped at the next multiple of 4096,
+still runs past ``N`` is counted once in ``CLIPPED`` when its position
+settles, whether or not it is taken. Slots of
 skipped positions are counted in neither ``CLIPPED`` nor ``BAD_SLOTS``.
 
 Arrival update

@@ -211,7 +211,8 @@ def parse_segment(data, candidates, start, end, block_start, run, repeats, price
                 counters.bad_slots += 1
                 slots.append((0, 0))
             else:
-                if slot_length > frame_end - position:
+                segment_limit = (position // SEGMENT + 1) * SEGMENT - position
+                if min(slot_length, segment_limit) > frame_end - position:
                     counters.clipped += 1
                 slots.append((offset, min(slot_length, limit)))
 
