@@ -1,7 +1,7 @@
 // Bhujia-LZP top
 
 module bhujia_lzp #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic [63:0]  s_byte_tdata,
   input  logic [7:0]   s_byte_tkeep,

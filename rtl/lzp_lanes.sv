@@ -16,8 +16,8 @@ module lzp_lanes #(
   input  logic [LANES-1:0][20:0]      arc_ofv,
   input  logic [30*8-1:0]             ml_price,
   output logic [LANES-1:0]            lane_valid,
-  output logic [LANES-1:0][4:0]       lane_first,
-  output logic [LANES-1:0][4:0]       lane_last,
+  output logic [LANES-1:0][5:0]       lane_low,
+  output logic [LANES-1:0][5:0]       lane_high,
   output logic [LANES-1:0][2:0]       lane_offset,
   output logic [LANES-1:0][2:0]       lane_kind,
   output logic [LANES-1:0][12:0]      lane_upper,
@@ -26,31 +26,7 @@ module lzp_lanes #(
 );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [32:0][8:0] lower;
-    logic [5:0]       first;
-    logic [5:0]       last;
-
-    // Add the length price to the low cost bits
-    // Entry e lies at head + e, so from a source lag positions behind the head it is length e + lag.
-    // Only the carry out of bit 7 is kept, because the upper bits are common to the whole lane.
-    for (genvar e = 0; e < 33; e++) begin : g_entry
-      logic [7:0] price;
-
-      always_comb begin
-        price = '0;
-        for (int lag = 1; lag < 4; lag++) begin
-          if (arc_lag[lane] == 2'(lag) && e + lag >= 3 && e + lag <= 32) begin
-            price = ml_price[8 * (e + lag - 3) +: 8];
-          end
-        end
-      end
-
-      assign lower[e] = {1'b0, arc_base[lane][7:0]} + {1'b0, price};
-    end
-
-    // Turn the length range into entries after the shift
-    assign first = arc_low[lane] - {4'd0, arc_lag[lane]} - {5'd0, shift};
-    assign last = arc_high[lane] - {4'd0, arc_lag[lane]} - {5'd0, shift};
+    logic [7:0] base;
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
@@ -61,15 +37,31 @@ module lzp_lanes #(
     end
 
     always_ff @(posedge clk) begin
-      lane_first[lane] <= first[4:0];
-      lane_last[lane] <= last[4:0];
+      lane_low[lane] <= arc_low[lane];
+      lane_high[lane] <= arc_high[lane];
       lane_offset[lane] <= {1'b0, arc_lag[lane]} + {2'd0, shift};
       lane_kind[lane] <= arc_kind[lane];
       lane_upper[lane] <= arc_base[lane][20:8];
       lane_ofv[lane] <= arc_ofv[lane];
-      for (int e = 0; e < 32; e++) begin
-        lane_lower[lane][e] <= shift ? lower[e + 1] : lower[e];
+      base <= arc_base[lane][7:0];
+    end
+
+    // Add the length price to the low cost bits of every entry
+    // Entry e lies at head + e, so from a source offset positions behind the head it is length e + offset.
+    // Only the carry out of bit 7 is passed on, because the upper bits are common to the whole lane.
+    for (genvar e = 0; e < 32; e++) begin : g_entry
+      logic [7:0] price;
+
+      always_comb begin
+        price = '0;
+        for (int offset = 1; offset < 5; offset++) begin
+          if (lane_offset[lane] == 3'(offset) && e + offset >= 3 && e + offset <= 32) begin
+            price = ml_price[8 * (e + offset - 3) +: 8];
+          end
+        end
       end
+
+      assign lane_lower[lane][e] = {1'b0, base} + {1'b0, price};
     end
 
     // Check the lag and that no arc lands on a settling head

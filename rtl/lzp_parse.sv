@@ -145,7 +145,7 @@ module lzp_parse #(
 
   logic         frame_end_now;
   logic [12:0]  seg_left;
-  logic [12:0]  end_left;
+  logic [5:0]   left_short;
   logic         prep_ok;
   logic         prep_frame_end;
   logic         prep_long;
@@ -163,7 +163,7 @@ module lzp_parse #(
   logic [3:0]   slot_ok;
   logic [3:0][11:0] slot_len;
   logic [3:0][19:0] slot_off;
-  logic [3:0][12:0] slot_clip;
+  logic [3:0][5:0]  slot_clip;
   logic [3:0][5:0]  slot_low;
   logic [3:0]   slot_arc;
   logic         slot_long;
@@ -173,36 +173,42 @@ module lzp_parse #(
   logic [4:0]   slot_limit;
 
   assign frame_end_now = look_last && look_avail == 13'd0;
-  assign seg_left = 13'd4096 - {1'b0, seg_pos};
-  assign end_left = look_last && look_avail < seg_left ? look_avail : seg_left;
 
+  // Chain the slot ranges on clips saturated at 33, since a longer slot makes the position long anyway
   always_comb begin
-    logic [12:0] floor;
+    logic [5:0] floor;
+    logic [5:0] clip;
+    logic [5:0] end_short;
+    logic [5:0] avail_short;
+    avail_short = look_avail > 13'd32 ? 6'd33 : look_avail[5:0];
+    end_short = look_last && avail_short < left_short ? avail_short : left_short;
     slot_long = 1'b0;
     slot_max = '0;
     slot_clipped = '0;
-    floor = 13'd2;
+    floor = 6'd2;
     for (int i = 0; i < 4; i++) begin
       slot_len[i] = cand_data[32 * i + 20 +: 12];
       slot_off[i] = cand_data[32 * i +: 20];
       slot_ok[i] = !frame_end_now && slot_len[i] >= 12'd3 && slot_off[i] != 20'd0;
-      slot_clip[i] = slot_ok[i] ? ({1'b0, slot_len[i]} < end_left ? {1'b0, slot_len[i]} : end_left) : 13'd0;
-      slot_long = slot_long || slot_clip[i] > 13'd32;
+      clip = slot_len[i] > 12'd32 ? 6'd33 : slot_len[i][5:0];
+      clip = !slot_ok[i] ? 6'd0 : clip < end_short ? clip : end_short;
+      slot_clip[i] = clip;
+      slot_long = slot_long || clip == 6'd33;
       if (slot_ok[i] && slot_len[i] > slot_max) begin
         slot_max = slot_len[i];
       end
-      slot_low[i] = 6'(floor) + 6'd1;
-      slot_arc[i] = slot_clip[i] > floor;
+      slot_low[i] = floor + 6'd1;
+      slot_arc[i] = clip > floor;
       if (slot_arc[i]) begin
-        floor = slot_clip[i];
+        floor = clip;
       end
       // The frame end decides the count only where it cuts deeper than the segment end.
-      if (slot_ok[i] && look_last && ({1'b0, slot_len[i]} < seg_left ? {1'b0, slot_len[i]} : seg_left) > look_avail) begin
+      if (slot_ok[i] && look_last && {1'b0, slot_len[i]} > look_avail && seg_left > look_avail) begin
         slot_clipped = slot_clipped + 3'd1;
       end
     end
     slot_jump = {1'b0, slot_max} < seg_left ? {1'b0, slot_max} : seg_left;
-    slot_limit = end_left < 13'd16 ? end_left[4:0] : 5'd16;
+    slot_limit = end_short < 6'd16 ? end_short[4:0] : 5'd16;
   end
 
   always_ff @(posedge clk) begin
@@ -227,7 +233,7 @@ module lzp_parse #(
     prep_arc <= slot_arc;
     for (int i = 0; i < 4; i++) begin
       prep_low[i] <= slot_low[i];
-      prep_high[i] <= slot_clip[i][5:0];
+      prep_high[i] <= slot_clip[i];
     end
   end
 
@@ -244,11 +250,13 @@ module lzp_parse #(
   logic                         job_ready;
   logic [2:0][19:0]             job_rep;
   logic                         job_run;
+  logic                         job_first;
   logic                         floor_valid;
   logic [13:0]                  floor_hist;
   logic                         result_valid;
   logic [3:0]                   result_serial;
   logic [2:0]                   result_arc;
+  logic [2:0][4:0]              result_low;
   logic [2:0][4:0]              result_length;
   logic [2:0]                   result_take;
 
@@ -261,8 +269,8 @@ module lzp_parse #(
   logic [LANES-1:0][20:0]       arc_ofv;
   logic [30*8-1:0]              lane_ml_price;
   logic [LANES-1:0]             lane_valid;
-  logic [LANES-1:0][4:0]        lane_first;
-  logic [LANES-1:0][4:0]        lane_last;
+  logic [LANES-1:0][5:0]        lane_low;
+  logic [LANES-1:0][5:0]        lane_high;
   logic [LANES-1:0][2:0]        lane_offset;
   logic [LANES-1:0][2:0]        lane_kind;
   logic [LANES-1:0][12:0]       lane_upper;
@@ -296,6 +304,7 @@ module lzp_parse #(
     .job_limit     (prep_limit),
     .job_bytes     (look_data),
     .job_serial    (serial),
+    .job_first     (job_first),
     .probe_req     (probe_req),
     .probe_row     (probe_row),
     .probe_gnt     (probe_gnt),
@@ -305,6 +314,7 @@ module lzp_parse #(
     .result_valid  (result_valid),
     .result_serial (result_serial),
     .result_arc    (result_arc),
+    .result_low    (result_low),
     .result_length (result_length),
     .result_take   (result_take),
     .bist_sel      (bist_sel),
@@ -332,8 +342,8 @@ module lzp_parse #(
     .arc_ofv    (arc_ofv),
     .ml_price   (lane_ml_price),
     .lane_valid  (lane_valid),
-    .lane_first  (lane_first),
-    .lane_last   (lane_last),
+    .lane_low    (lane_low),
+    .lane_high   (lane_high),
     .lane_offset (lane_offset),
     .lane_kind   (lane_kind),
     .lane_upper  (lane_upper),
@@ -349,8 +359,8 @@ module lzp_parse #(
     .shift      (go_step),
     .clear      (restart),
     .lane_valid  (lane_valid),
-    .lane_first  (lane_first),
-    .lane_last   (lane_last),
+    .lane_low    (lane_low),
+    .lane_high   (lane_high),
     .lane_offset (lane_offset),
     .lane_kind   (lane_kind),
     .lane_upper  (lane_upper),
@@ -586,6 +596,9 @@ module lzp_parse #(
   assign job_rep = cur_rep;
   assign job_run = cur_m != 17'd0;
 
+  // Order repeat code 1 against codes 2 and 3 by their offset prices
+  assign job_first = first_block || {1'b0, of_code_price[7:0]} <= {1'b0, of_code_price[15:8]} + 9'd8;
+
   assign jump_len = prep_jump_len;
 
   // Literal arc to the next position
@@ -617,8 +630,6 @@ module lzp_parse #(
   logic [3:0][5:0]  c1_low;
   logic [3:0][5:0]  c1_high;
   logic [3:0]  c1_arc;
-  logic [2:0][19:0] c1_code_off;
-  logic [2:0]  c1_code_use;
   logic [3:0][20:0] c1_ofv;
   logic [10:0] c1_ll;
   logic        c1_move;
@@ -663,27 +674,43 @@ module lzp_parse #(
 
   logic [3:0][1:0][20:0] rep_base;
   logic [3:0]  rep_base_ok;
-  logic [3:0]  rep_first;
 
   logic        jump_ofv_ok;
 
   // Stage 1: offset values and the literal-length code
+  // Compare against rep[0] - 1 as well, and choose by the run only at the end
   always_comb begin
-    if (c1_run) begin
-      c1_code_off = c1_rep;
-    end else begin
-      c1_code_off[0] = c1_rep[1];
-      c1_code_off[1] = c1_rep[2];
-      c1_code_off[2] = c1_rep[0] - 20'd1;
-    end
+    logic [19:0] decrement;
+    logic [3:0]  use_now;
+    logic [3:0][3:0] equal;
+    decrement = c1_rep[0] - 20'd1;
     for (int r = 0; r < 3; r++) begin
-      c1_code_use[r] = c1_code_off[r] != 20'd0 && c1_code_off[r] <= c1_fpos;
+      use_now[r] = c1_rep[r] != 20'd0 && c1_rep[r] <= c1_fpos;
+    end
+    use_now[3] = decrement != 20'd0 && decrement <= c1_fpos;
+    for (int i = 0; i < 4; i++) begin
+      for (int r = 0; r < 3; r++) begin
+        equal[i][r] = use_now[r] && c1_rep[r] == c1_off[i];
+      end
+      equal[i][3] = use_now[3] && decrement == c1_off[i];
     end
     for (int i = 0; i < 4; i++) begin
       c1_ofv[i] = {1'b0, c1_off[i]} + 21'd3;
-      for (int r = 2; r >= 0; r--) begin
-        if (c1_code_use[r] && c1_code_off[r] == c1_off[i]) begin
-          c1_ofv[i] = 21'(r + 1);
+      if (c1_run) begin
+        for (int r = 2; r >= 0; r--) begin
+          if (equal[i][r]) begin
+            c1_ofv[i] = 21'(r + 1);
+          end
+        end
+      end else begin
+        if (equal[i][3]) begin
+          c1_ofv[i] = 21'd3;
+        end
+        if (equal[i][2]) begin
+          c1_ofv[i] = 21'd2;
+        end
+        if (equal[i][1]) begin
+          c1_ofv[i] = 21'd1;
         end
       end
     end
@@ -818,7 +845,6 @@ module lzp_parse #(
   always_ff @(posedge clk) begin
     if (c3_valid) begin
       rep_base[c3_serial[1:0]] <= c3_rep_base;
-      rep_first[c3_serial[1:0]] <= c3_rep_ofp[0] <= c3_rep_ofp[1];
     end
   end
 
@@ -866,40 +892,13 @@ module lzp_parse #(
   logic [6:0][5:0]   source_first;
   logic [6:0][5:0]   source_last;
   logic [6:0]        source_take;
-  logic [2:0][5:0]   repeat_low;
-  logic [2:0]        repeat_drop;
   logic              lane_default;
 
-  // Trim the repeat codes of one position to disjoint lengths
-  // For every length only the cheapest code can win, so each code keeps the lengths that no better code
-  // covers. Code 2 always beats code 3, and code 1 beats both when its base is not higher.
-  always_comb begin
-    logic [4:0] h0, h1, h2;
-    h0 = result_length[0];
-    h1 = result_length[1];
-    h2 = result_length[2];
-    if (rep_first[result_serial[1:0]]) begin
-      repeat_low[0] = 6'd3;
-      repeat_low[1] = {1'b0, h0} + 6'd1;
-      repeat_low[2] = {1'b0, h0 > h1 ? h0 : h1} + 6'd1;
-    end else begin
-      repeat_low[1] = 6'd3;
-      repeat_low[2] = {1'b0, h1} + 6'd1;
-      repeat_low[0] = {1'b0, h1 > h2 ? h1 : h2} + 6'd1;
-    end
-    for (int r = 0; r < 3; r++) begin
-      if (repeat_low[r] < 6'd3) begin
-        repeat_low[r] = 6'd3;
-      end
-      repeat_drop[r] = result_valid && result_arc[r] && repeat_low[r] > {1'b0, result_length[r]};
-    end
-  end
-
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      source_valid[r] = result_valid && result_arc[r] && !repeat_drop[r] && rep_base_ok[result_serial[1:0]];
+      source_valid[r] = result_valid && result_arc[r] && rep_base_ok[result_serial[1:0]];
       source_base[r] = rep_base[result_serial[1:0]][r == 0 ? 0 : 1];
-      source_low[r] = repeat_low[r];
+      source_low[r] = {1'b0, result_low[r]};
       source_high[r] = {1'b0, result_length[r]};
       source_kind[r] = 3'(r);
       source_ofv[r] = 21'(r + 1);
@@ -958,7 +957,7 @@ module lzp_parse #(
     end
   end
 
-  assign result_take = source_take[2:0] | repeat_drop;
+  assign result_take = source_take[2:0];
   assign cand_take = source_take[6:3];
 
   // Price the lanes with the block of the sources in flight
@@ -968,7 +967,11 @@ module lzp_parse #(
     end
   end
 
-  assign lane_ml_price = lane_default ? {30{DEFAULT_ML}} : ml_price;
+  // Register the length prices for the lanes
+  // They change only at a block start, several cycles before its first arc is priced.
+  always_ff @(posedge clk) begin
+    lane_ml_price <= lane_default ? {30{DEFAULT_ML}} : ml_price;
+  end
 
   // Scoreboard: a position holds the one three ahead until its arcs are in the window
 
@@ -1016,8 +1019,7 @@ module lzp_parse #(
   // Long candidate: jump, then land with the only arrival of the target
 
   logic [3:0]       jump_slot;
-  logic [3:0][11:0] jump_slot_len;
-  logic [12:0]      jump_seg_left;
+  logic [3:0][12:0] jump_clip;
   logic [12:0]      jump_request;
   logic [20:0]      jump_cost;
   logic [12:0]      jump_landed;
@@ -1028,8 +1030,9 @@ module lzp_parse #(
   always_ff @(posedge clk) begin
     if (go_long) begin
       jump_slot <= prep_slot;
-      jump_slot_len <= prep_len;
-      jump_seg_left <= prep_seg_left;
+      for (int i = 0; i < 4; i++) begin
+        jump_clip[i] <= {1'b0, prep_len[i]} < prep_seg_left ? {1'b0, prep_len[i]} : prep_seg_left;
+      end
       jump_request <= prep_jump_len;
       jump_cost <= cost_out;
       jump_floor <= head_hist + {1'b0, prep_jump_len};
@@ -1040,17 +1043,17 @@ module lzp_parse #(
   end
 
   // Pick the lowest slot that reaches the landing point
+  // The landing never lies past the segment end, so the slot lengths clipped there compare the same.
   always_comb begin
     land_pick_ofv = '0;
     land_clipped = '0;
     for (int i = 3; i >= 0; i--) begin
-      if (jump_slot[i] && {1'b0, jump_slot_len[i]} >= jump_landed) begin
+      if (jump_slot[i] && jump_clip[i] >= jump_landed) begin
         land_pick_ofv = c2_ofv[i];
       end
     end
     for (int i = 0; i < 4; i++) begin
-      if (jump_slot[i] && jump_landed < jump_request
-          && ({1'b0, jump_slot_len[i]} < jump_seg_left ? {1'b0, jump_slot_len[i]} : jump_seg_left) > jump_landed) begin
+      if (jump_slot[i] && jump_landed < jump_request && jump_clip[i] > jump_landed) begin
         land_clipped = land_clipped + 3'd1;
       end
     end
@@ -1079,6 +1082,8 @@ module lzp_parse #(
     if (!rst_n) begin
       mode <= MODE_RUN;
       seg_pos <= '0;
+      seg_left <= 13'd4096;
+      left_short <= 6'd33;
       seg_index <= '0;
       frame_head <= 1'b1;
       first_block <= 1'b1;
@@ -1108,6 +1113,8 @@ module lzp_parse #(
 
       if (go_end) begin
         seg_pos <= '0;
+        seg_left <= 13'd4096;
+        left_short <= 6'd33;
         seg_index <= '0;
         frame_head <= 1'b1;
         first_block <= 1'b1;
@@ -1117,6 +1124,8 @@ module lzp_parse #(
       end else if (go_step || land) begin
         if (advanced == 13'd4096) begin
           seg_pos <= '0;
+          seg_left <= 13'd4096;
+          left_short <= 6'd33;
           if ({1'b0, seg_index} + 7'd1 == block_segments) begin
             seg_index <= '0;
             first_block <= 1'b0;
@@ -1125,6 +1134,8 @@ module lzp_parse #(
           end
         end else begin
           seg_pos <= advanced[11:0];
+          seg_left <= 13'd4096 - advanced;
+          left_short <= advanced < 13'd4064 ? 6'd33 : 6'(13'd4096 - advanced);
         end
       end
 
@@ -1143,6 +1154,23 @@ module lzp_parse #(
   // Clipped candidates, one pulse each
 
   logic [7:0] clipped_count;
+  logic       landed;
+  logic [2:0] landed_clipped;
+
+  // Count the clipped slots of a landing a cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed <= 1'b0;
+    end else begin
+      landed <= land;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land) begin
+      landed_clipped <= land_clipped;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1150,7 +1178,7 @@ module lzp_parse #(
     end else begin
       clipped_count <= clipped_count - {7'd0, clipped_count != 8'd0}
         + (go_step ? {5'd0, prep_clipped} : 8'd0)
-        + (land ? {5'd0, land_clipped} : 8'd0);
+        + (landed ? {5'd0, landed_clipped} : 8'd0);
     end
   end
 
@@ -1172,7 +1200,7 @@ module lzp_parse #(
       end
       idle <= mode == MODE_RUN && frame_head && !fin_done && !look_valid && look_avail == 13'd0
         && !bp_valid && !c1_valid && !c2_valid && !c3_valid && ci_arc == 4'd0 && !result_valid
-        && !floor_valid && pend == 4'd0 && clipped_count == 8'd0;
+        && !floor_valid && pend == 4'd0 && clipped_count == 8'd0 && !landed;
     end
   end
 

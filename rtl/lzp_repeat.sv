@@ -22,6 +22,7 @@ module lzp_repeat (
   input  logic [4:0]            job_limit,
   input  logic [127:0]          job_bytes,
   input  logic [3:0]            job_serial,
+  input  logic                  job_first,
 
   output logic [3:0]            probe_req,
   output logic [31:0]           probe_row,
@@ -33,6 +34,7 @@ module lzp_repeat (
   output logic                  result_valid,
   output logic [3:0]            result_serial,
   output logic [2:0]            result_arc,
+  output logic [2:0][4:0]       result_low,
   output logic [2:0][4:0]       result_length,
   input  logic [2:0]            result_take,
 
@@ -76,12 +78,15 @@ module lzp_repeat (
   logic [4:0]           a_limit;
   logic [127:0]         a_bytes;
   logic [3:0]           a_serial;
+  logic                 a_first;
 
   logic [2:0][19:0]     a_offset;
   logic [2:0]           a_use;
   logic [2:0][13:0]     a_start;
   logic [2:0][4:0]      a_span;
   logic [2:0]           a_second;
+  logic [15:1][15:0]    a_self;
+  logic [2:0][15:0]     a_fill;
   logic                 a_move;
 
   // Probe stage
@@ -92,13 +97,14 @@ module lzp_repeat (
   logic [2:0][1:0][9:0] b_word;
   logic [2:0][1:0]      b_pend;
   logic [2:0][1:0]      b_fly;
-  logic [2:0][127:0]    b_merge;
+  logic [2:0][15:0]     b_equal;
   logic [4:0]           b_limit;
   logic [127:0]         b_bytes;
   logic [3:0]           b_serial;
+  logic                 b_first;
   logic [13:0]          b_hist;
 
-  logic [2:0][127:0]    b_merge_next;
+  logic [2:0][15:0]     b_equal_next;
   logic [2:0][1:0]      b_grant;
   logic [3:0][7:0]      bank_row;
   logic                 b_move;
@@ -106,14 +112,12 @@ module lzp_repeat (
   // Compare stage
   logic                 d_valid;
   logic [2:0]           d_use;
-  logic [2:0][4:0]      d_span;
-  logic [2:0][3:0]      d_low;
-  logic [2:0][127:0]    d_merge;
-  logic [4:0]           d_limit;
-  logic [127:0]         d_bytes;
+  logic [2:0][15:0]     d_equal;
   logic [3:0]           d_serial;
+  logic                 d_first;
 
   logic [2:0][4:0]      d_length;
+  logic [2:0][4:0]      d_low;
   logic [2:0]           d_arc;
   logic                 d_move;
 
@@ -134,6 +138,25 @@ module lzp_repeat (
       a_start[r] = a_hist - a_offset[r][13:0];
       a_span[r] = a_offset[r] >= 20'd16 ? 5'd16 : a_offset[r][4:0];
       a_second[r] = {1'b0, a_start[r][3:0]} + a_span[r] > 5'd16;
+    end
+  end
+
+  // Compare the position's bytes with themselves for offsets below 16
+  // From byte o on, an offset o repeats the position's own bytes, which the history may not hold yet.
+  always_comb begin
+    a_self = '0;
+    for (int o = 1; o < 16; o++) begin
+      for (int k = o; k < 16; k++) begin
+        a_self[o][k] = a_bytes[8 * k +: 8] == a_bytes[8 * (k - o) +: 8];
+      end
+    end
+    for (int r = 0; r < 3; r++) begin
+      a_fill[r] = '0;
+      for (int o = 1; o < 16; o++) begin
+        if (a_span[r] == 5'(o)) begin
+          a_fill[r] = a_self[o];
+        end
+      end
     end
   end
 
@@ -159,6 +182,7 @@ module lzp_repeat (
       a_limit <= job_limit;
       a_bytes <= job_bytes;
       a_serial <= job_serial;
+      a_first <= job_first;
     end
   end
 
@@ -187,18 +211,18 @@ module lzp_repeat (
 
   assign probe_row = bank_row;
 
-  // Gather the words of each probe
-  // Bytes from the start upward come from the first word, those below it from the second.
+  // Compare each probe word with the position's bytes as it arrives
+  // Byte k of a probe lies at byte low + k of the two words, and only bytes below the span come from the history.
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      b_merge_next[r] = b_merge[r];
-      for (int j = 0; j < 2; j++) begin
-        if (b_fly[r][j]) begin
-          for (int k = 0; k < 16; k++) begin
-            if ((j == 0) == (4'(k) >= b_low[r])) begin
-              b_merge_next[r][8 * k +: 8] = probe_rdata[128 * b_word[r][j][1:0] + 8 * k +: 8];
-            end
-          end
+      logic [255:0] words;
+      b_equal_next[r] = b_equal[r];
+      words = {probe_rdata[128 * b_word[r][1][1:0] +: 128], probe_rdata[128 * b_word[r][0][1:0] +: 128]};
+      for (int k = 0; k < 16; k++) begin
+        logic [4:0] index;
+        index = {1'b0, b_low[r]} + 5'(k);
+        if (5'(k) < b_span[r] && b_fly[r][index[4]]) begin
+          b_equal_next[r][k] = words[8 * index +: 8] == b_bytes[8 * k +: 8];
         end
       end
     end
@@ -239,39 +263,49 @@ module lzp_repeat (
       b_limit <= a_limit;
       b_bytes <= a_bytes;
       b_serial <= a_serial;
+      b_first <= a_first;
       b_hist <= a_hist;
-      b_merge <= '0;
+      b_equal <= a_fill;
     end else begin
-      b_merge <= b_merge_next;
+      b_equal <= b_equal_next;
     end
   end
 
-  // Compare with the bytes at the position
-  // For an offset below 16 the bytes from the position on repeat the history with that period,
-  // so they are taken from the position's own bytes.
+  // Count the matching bytes
+  // Each code then keeps the lengths that no cheaper code covers, so the arcs of one position are disjoint.
+  // Code 2 always beats code 3, and code 1 beats both when its base is not higher (d_first).
   always_comb begin
+    logic [2:0][4:0] reach;
     for (int r = 0; r < 3; r++) begin
-      logic [15:0] equal;
-      logic [4:0]  count;
-      logic        run_on;
-      for (int k = 0; k < 16; k++) begin
-        logic [7:0] source;
-        source = d_merge[r][8 * ((k + int'(d_low[r])) % 16) +: 8];
-        for (int s = 1; s < 16; s++) begin
-          if (d_span[r] == 5'(s) && k >= s) begin
-            source = d_bytes[8 * (k - s) +: 8];
-          end
+      logic [4:0] count;
+      count = 5'd16;
+      for (int k = 15; k >= 0; k--) begin
+        if (!d_equal[r][k]) begin
+          count = 5'(k);
         end
-        equal[k] = source == d_bytes[8 * k +: 8];
       end
-      count = '0;
-      run_on = 1'b1;
-      for (int k = 0; k < 16; k++) begin
-        run_on = run_on && equal[k];
-        count = count + {4'd0, run_on};
+      d_length[r] = count;
+      reach[r] = d_use[r] && d_length[r] >= 5'd3 ? d_length[r] : 5'd0;
+    end
+    if (d_first) begin
+      d_low[0] = 5'd3;
+      d_low[1] = reach[0] + 5'd1;
+      d_low[2] = (reach[0] > reach[1] ? reach[0] : reach[1]) + 5'd1;
+      d_arc[0] = reach[0] != 5'd0;
+      d_arc[1] = reach[1] > reach[0];
+      d_arc[2] = reach[2] > reach[0] && reach[2] > reach[1];
+    end else begin
+      d_low[1] = 5'd3;
+      d_low[2] = reach[1] + 5'd1;
+      d_low[0] = (reach[1] > reach[2] ? reach[1] : reach[2]) + 5'd1;
+      d_arc[1] = reach[1] != 5'd0;
+      d_arc[2] = reach[2] > reach[1];
+      d_arc[0] = reach[0] > reach[1] && reach[0] > reach[2];
+    end
+    for (int r = 0; r < 3; r++) begin
+      if (d_low[r] < 5'd3) begin
+        d_low[r] = 5'd3;
       end
-      d_length[r] = count < d_limit ? count : d_limit;
-      d_arc[r] = d_use[r] && d_length[r] >= 5'd3;
     end
   end
 
@@ -290,12 +324,13 @@ module lzp_repeat (
   always_ff @(posedge clk) begin
     if (b_move) begin
       d_use <= b_use;
-      d_span <= b_span;
-      d_low <= b_low;
-      d_merge <= b_merge_next;
-      d_limit <= b_limit;
-      d_bytes <= b_bytes;
+      for (int r = 0; r < 3; r++) begin
+        for (int k = 0; k < 16; k++) begin
+          d_equal[r][k] <= b_equal_next[r][k] && 5'(k) < b_limit;
+        end
+      end
       d_serial <= b_serial;
+      d_first <= b_first;
     end
   end
 
@@ -309,9 +344,8 @@ module lzp_repeat (
     end else if (d_move) begin
       result_valid <= 1'b1;
       result_arc <= d_arc;
-      for (int r = 0; r < 3; r++) begin
-        result_length[r] <= d_arc[r] ? d_length[r] : 5'd0;
-      end
+      result_low <= d_low;
+      result_length <= d_length;
       result_serial <= d_serial;
     end else if (result_finish) begin
       result_valid <= 1'b0;

@@ -8,8 +8,8 @@ module lzp_window #(
   input  logic                        shift,
   input  logic                        clear,
   input  logic [LANES-1:0]            lane_valid,
-  input  logic [LANES-1:0][4:0]       lane_first,
-  input  logic [LANES-1:0][4:0]       lane_last,
+  input  logic [LANES-1:0][5:0]       lane_low,
+  input  logic [LANES-1:0][5:0]       lane_high,
   input  logic [LANES-1:0][2:0]       lane_offset,
   input  logic [LANES-1:0][2:0]       lane_kind,
   input  logic [LANES-1:0][12:0]      lane_upper,
@@ -58,14 +58,16 @@ module lzp_window #(
     logic        replace;
 
     always_comb begin
+      logic [5:0] length;
       arc_cost[e] = '0;
       arc_key[e] = '0;
       arc_ofv[e] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        hit[e][lane] = lane_valid[lane] && 5'(e) >= lane_first[lane] && 5'(e) <= lane_last[lane];
+        length = 6'(e) + {3'd0, lane_offset[lane]};
+        hit[e][lane] = lane_valid[lane] && length >= lane_low[lane] && length <= lane_high[lane];
         if (hit[e][lane]) begin
           arc_cost[e] |= {lane_lower[lane][e][8] ? upper_carry[lane] : lane_upper[lane], lane_lower[lane][e][7:0]};
-          arc_key[e] |= {5'(6'd32 - 6'(e) - {3'd0, lane_offset[lane]}), lane_kind[lane]};
+          arc_key[e] |= {5'(6'd32 - length), lane_kind[lane]};
           arc_ofv[e] |= lane_ofv[lane];
         end
       end
