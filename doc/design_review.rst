@@ -126,8 +126,12 @@ First review
      - With two lanes a position takes four cycles, so the workload is well
        over 4.0 cycles per byte.
      - ``LANES`` is the value nearest 50,000 cells among those that meet the
-       throughput.
-     - ``workload`` at the chosen ``LANES``, trial synthesis.
+       throughput. The case assumed eight arcs in separate slots. With each
+       candidate and repeat code issued as one arc over its range, and the
+       repeat codes trimmed to disjoint lengths, two lanes keep three cycles
+       a position, so ``LANES = 2``.
+     - ``workload`` at ``LANES = 2`` (3.27 cycles per byte), trial synthesis
+       at 2, 3 and 4 lanes.
    * - DR-13
      - minor
      - The literal histogram has no write mask, so a count can write back
@@ -147,8 +151,10 @@ First review
      - ``p``'s repeat arcs and ``p+2``'s literal can hit ``p+3`` in one cycle.
        With one lane an entry the twelve-slot count fails.
      - Each entry ends the cycle with the minimum over every arc that covers
-       it. The trial netlist chooses between disjoint issue and a per-entry
-       minimum.
+       it. Disjoint issue was chosen: arcs issued in one cycle never share an
+       entry, so an entry makes one compare. At two lanes the per-entry
+       minimum gave 44,442 engine cells and -118 ps in synthesis, disjoint
+       issue 35,943 cells and the same throughput.
      - Window assertion that each entry holds the minimum of the arcs applied
        to it. Placed timing of the window update.
 

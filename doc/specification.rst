@@ -216,21 +216,68 @@ test             ``lzp_tap``,       TAP controller and data registers, March C-
 Schedule
 ~~~~~~~~
 
-The window holds the arrivals of the 32 positions after the head. A position
-settles when it reaches the head and its arrival is final: every arc that can
-land on it has been applied. A position needs at least three cycles. Its
-literal and candidate arcs issue in its first two cycles. Its repeat arcs
-follow from the repeat checker up to seven cycles after it settled, against
-the window as it is then, with the lag from their source taken into the
-lane's range and length prices. A scoreboard holds ``q + 3`` until every
-repeat arc of ``q`` has been applied.
+Window entry ``e`` holds the arrival of position ``head + e``, for ``e`` from
+0 to 31. A position settles when it is the head and its arrival is final:
+every arc that can land on it has been applied. Settling writes the
+back-pointer, reads the repeat state of the winning arc's source from the
+repeat-state file and derives the position's own, and then issues its arcs.
+The next position settles three cycles later at the earliest.
+
+===========  =====================================================================
+arc          schedule after the settle in cycle S
+===========  =====================================================================
+literal      priced in S with the literal price read in S-1, applied in S+1
+candidates   offset values S+1, prices S+2, base cost S+3, lane S+4, window S+5
+repeats      probe addresses S+1, bank requests S+2, data S+3, compare S+4, lane
+             S+5, window S+6
+===========  =====================================================================
+
+Arcs are applied against their source with a lag of one to three positions
+behind the head, which the lane takes into its range and length prices.
+A scoreboard holds ``q + 3`` until every repeat arc of ``q`` has been applied,
+so a bank conflict costs cycles and never a wrong cost.
+
+Each candidate slot and each repeat code issues one arc over its range of
+lengths. The three repeat codes of a position are trimmed to disjoint lengths
+before issue: for each length only the cheapest code can win, and at equal
+prices the lower code wins by its key, so the trim changes no result. Code 2
+always beats code 3, whose offset codes are equal. Arcs issued in one cycle
+never share a window entry (disjoint issue), so an entry makes one compare a
+cycle. ``LANES = 2`` lanes carry the arcs.
 
 Position ``q`` settles only once bytes up to ``q + 32`` have been received
 or the frame's last byte has, so every clip at the frame's end is known when
-it is used. A long candidate completes once byte ``t - 1`` has been received.
-While it waits, the history write limit counts from ``t``, and the input
-stage discards the bytes and candidate beats of the skipped positions as they
-arrive.
+it is used. A long candidate is handed to the input stage as a jump of its
+segment-clipped length. The input stage discards the bytes and candidate
+beats of the skipped positions as they arrive, never past the frame end, and
+reports the length it moved. While it waits, the history write limit counts
+from the target, and words behind the limit stay writable.
+
+At a block end the head waits until every byte before it has been counted
+into the literal histogram, and, unless the block ends the frame, until the
+builder has loaded the new prices.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+==============================  ==============================================================
+size                            derivation
+==============================  ==============================================================
+window, 32 entries              the longest arc that is not taken at once is 32 bytes
+history reach, 16,320 bytes     16 KiB less the four words that the input may write ahead
+repeat latency margin           the last repeat arc of ``q`` lands in S+6, and ``q + 3``
+                                settles in S+9 at the earliest, which leaves two cycles for
+                                bank conflicts before the scoreboard stalls
+cost, 21 bits                   4096 bytes at most 199 eighths of a bit each, plus a
+                                literal-length and an offset price, stay under 2^21
+literal run, 17 bits            a block holds at most 131,072 bytes
+candidate buffer, 256 beats     the lookahead of 33 bytes and a beat of 8, with room for the
+                                match finder's own lead
+walk, 6 cycles a sequence       three read-modify-writes of the code histogram; a segment of
+                                4096 bytes has at most 1,366 sequences, 8,196 cycles, so the
+                                walk of segment ``n`` ends before segment ``n + 1`` (at least
+                                12,288 cycles) has settled
+==============================  ==============================================================
 
 Memories
 ~~~~~~~~
