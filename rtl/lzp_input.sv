@@ -239,9 +239,14 @@ module lzp_input (
   logic        end_count_pop;
   logic [2:0]  end_head_used;
   logic [2:0]  end_count_used;
+  logic        end_write;
+  logic [2:0]  end_head_after;
+  logic        end_stay_valid;
+  logic [13:0] end_stay_addr;
+  logic        end_pop_valid;
+  logic [13:0] end_pop_addr;
 
-  assign end_head_valid = end_wr != end_head_rd;
-  assign end_head_addr = end_mem[end_head_rd[1:0]];
+  assign end_write = byte_take && byte_last_b;
   assign end_count_valid = end_wr != end_count_rd;
   assign end_count_addr = end_mem[end_count_rd[1:0]];
   assign end_head_used = end_wr - end_head_rd;
@@ -253,7 +258,7 @@ module lzp_input (
       end_head_rd <= 3'd0;
       end_count_rd <= 3'd0;
     end else begin
-      if (byte_take && byte_last_b) begin
+      if (end_write) begin
         end_wr <= end_wr + 3'd1;
       end
       if (end_head_pop) begin
@@ -266,8 +271,28 @@ module lzp_input (
   end
 
   always_ff @(posedge clk) begin
-    if (byte_take && byte_last_b) begin
+    if (end_write) begin
       end_mem[end_wr[1:0]] <= fill_plus;
+    end
+  end
+
+  // Keep the head's frame end in a register, as it is next cycle with and without a pop
+  assign end_head_after = end_head_rd + 3'd1;
+  assign end_stay_valid = end_head_valid || end_write;
+  assign end_stay_addr = end_head_valid ? end_head_addr : fill_plus;
+  assign end_pop_valid = end_wr != end_head_after || end_write;
+  assign end_pop_addr = (end_wr != end_head_after) ? end_mem[end_head_after[1:0]] : fill_plus;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_head_valid <= 1'b0;
+      end_head_addr <= 14'd0;
+    end else if (end_head_pop) begin
+      end_head_valid <= end_pop_valid;
+      end_head_addr <= end_pop_addr;
+    end else begin
+      end_head_valid <= end_stay_valid;
+      end_head_addr <= end_stay_addr;
     end
   end
 
@@ -295,13 +320,13 @@ module lzp_input (
       floor_q <= 14'd0;
       write_word <= 10'd0;
       written_word <= 10'd0;
-      hist_go <= 1'b0;
-      hist_word <= 10'd0;
+      hist_sel <= 4'd0;
     end else begin
       floor_q <= probe_floor;
-      hist_go <= write_issue;
-      hist_word <= write_word;
       written_word <= write_word;
+      for (int b = 0; b < 4; b++) begin
+        hist_sel[b] <= write_issue && write_word[1:0] == 2'(b);
+      end
       if (write_issue) begin
         write_word <= write_word + 10'd1;
       end
@@ -315,12 +340,8 @@ module lzp_input (
   end
 
   // Probe reads lose their bank to a write
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      hist_sel[b] = hist_go && hist_word[1:0] == 2'(b);
-    end
-  end
-
+  assign hist_go = hist_sel != 4'd0;
+  assign hist_word = written_word;
   assign probe_gnt = probe_req & ~hist_sel;
   assign hist_ce = probe_req | hist_sel;
   assign probe_rdata = {hist_rdata[3], hist_rdata[2], hist_rdata[1], hist_rdata[0]};
@@ -344,13 +365,17 @@ module lzp_input (
   logic [19:0] fpos_inc;
   logic        step_move;
   logic        step_wrap;
+  logic        head_move;
+  logic [13:0] head_plus;
+  logic [13:0] head_wrap;
 
-  assign at_end = end_head_valid && head_q == end_head_addr;
   assign avail = (end_head_valid ? end_head_addr : fill_q) - head_q;
   assign fpos_inc = (fpos_q == '1) ? fpos_q : fpos_q + 20'd1;
   assign step_move = head_step && !at_end;
   assign step_wrap = head_step && at_end;
   assign end_head_pop = step_wrap;
+  assign head_plus = head_q + 14'd1;
+  assign head_wrap = word_up(head_q);
 
   // Literal count progress
   logic        lit_valid_q;
@@ -420,15 +445,81 @@ module lzp_input (
       end else if (jumping_q) begin
         skip_q <= jump_reach;
       end else if (step_wrap) begin
-        head_q <= word_up(head_q);
+        head_q <= head_wrap;
         fpos_q <= 20'd0;
         hblk_q <= 18'd0;
       end else if (step_move) begin
-        head_q <= head_q + 14'd1;
+        head_q <= head_plus;
         fpos_q <= fpos_inc;
         cidx_q <= cidx_q + 16'd1;
         hblk_q <= (hblk_q + 18'd1 == block_bytes) ? 18'd0 : hblk_q + 18'd1;
       end
+    end
+  end
+
+  // Head flags as they will be next cycle
+  // The parse reads these in the cycle they change, so each is registered from every way the head can move.
+  logic        at_end_stay;
+  logic        at_end_move;
+  logic        at_end_wrap;
+  logic        at_end_land;
+  logic [13:0] written_next;
+  logic        below_stay;
+  logic        below_move;
+  logic        below_wrap;
+  logic        below_land;
+  logic        at_end_next;
+  logic        start_next;
+  logic        below_next;
+  logic        start_q;
+  logic        below_q;
+  logic        cand_zero_q;
+
+  assign at_end_stay = end_stay_valid && head_q == end_stay_addr;
+  assign at_end_move = end_stay_valid && head_plus == end_stay_addr;
+  assign at_end_wrap = end_pop_valid && head_wrap == end_pop_addr;
+  assign at_end_land = end_stay_valid && land_addr == end_stay_addr;
+
+  assign written_next = {write_word, 4'd0};
+  assign below_stay = $signed(written_next - head_q) >= 0;
+  assign below_move = $signed(written_next - head_plus) >= 0;
+  assign below_wrap = $signed(written_next - head_wrap) >= 0;
+  assign below_land = $signed(written_next - land_addr) >= 0;
+
+  always_comb begin
+    at_end_next = at_end_stay;
+    start_next = start_q;
+    below_next = below_stay;
+    if (jump_req) begin
+      at_end_next = at_end_stay;
+    end else if (jump_go) begin
+      at_end_next = at_end_land;
+      start_next = land_fpos_sum == 21'd0;
+      below_next = below_land;
+    end else if (jumping_q) begin
+      at_end_next = at_end_stay;
+    end else if (step_wrap) begin
+      at_end_next = at_end_wrap;
+      start_next = 1'b1;
+      below_next = below_wrap;
+    end else if (step_move) begin
+      at_end_next = at_end_move;
+      start_next = 1'b0;
+      below_next = below_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_end <= 1'b0;
+      start_q <= 1'b1;
+      below_q <= 1'b1;
+      cand_zero_q <= 1'b1;
+    end else begin
+      at_end <= at_end_next;
+      start_q <= start_next;
+      below_q <= below_next;
+      cand_zero_q <= at_end_next || start_next;
     end
   end
 
@@ -441,6 +532,10 @@ module lzp_input (
   logic [255:0] word_pair;
   logic [127:0] stay_data;
   logic [7:0]   next_byte;
+  logic [15:0]  zero_hold;
+  logic [15:0]  zero_stay;
+  logic [15:0]  zero_move;
+  logic [127:0] shift_data;
 
   assign head_word = head_q[6:4];
 
@@ -472,11 +567,26 @@ module lzp_input (
     end
   end
 
+  // Zero the bytes past the frame end before they are stored, by the count stored with them
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      zero_hold[k] = look_last_q && 13'(k) >= look_avail_q;
+      zero_stay[k] = end_head_valid && 13'(k) >= avail[12:0];
+      zero_move[k] = end_head_valid && 13'(k) >= 13'(avail - 14'd1);
+    end
+  end
+
+  assign shift_data = {next_byte, look_q[127:8]};
+
   always_ff @(posedge clk) begin
-    if (step_move) begin
-      look_q <= {next_byte, look_q[127:8]};
-    end else begin
-      look_q <= stay_data;
+    for (int k = 0; k < 16; k++) begin
+      if (jump_req || jumping_q || step_wrap) begin
+        look_q[8*k +: 8] <= zero_hold[k] ? 8'd0 : stay_data[8*k +: 8];
+      end else if (step_move) begin
+        look_q[8*k +: 8] <= zero_move[k] ? 8'd0 : shift_data[8*k +: 8];
+      end else begin
+        look_q[8*k +: 8] <= zero_stay[k] ? 8'd0 : stay_data[8*k +: 8];
+      end
     end
   end
 
@@ -484,17 +594,11 @@ module lzp_input (
   assign look_avail = look_avail_q;
   assign look_last = look_last_q;
 
-  // Zero the bytes past the frame end
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      look_data[8*k +: 8] = (look_last_q && 13'(k) >= look_avail_q) ? 8'd0 : look_q[8*k +: 8];
-    end
-  end
-
+  assign look_data = look_q;
   assign head_hist = head_q;
   assign head_fpos = fpos_q;
-  assign frame_start = fpos_q == 20'd0;
-  assign hist_below_head = $signed({written_word, 4'd0} - head_q) >= 0;
+  assign frame_start = start_q;
+  assign hist_below_head = below_q;
 
   // Candidate ingress with a two-beat skid
   logic         cand_take;
@@ -582,7 +686,10 @@ module lzp_input (
   logic [127:0] read_beat;
   logic [63:0]  cand_rdata [2];
   logic [19:0]  read_fpos;
-  logic [15:0]  cidx_next;
+  logic [15:0]  read_ahead;
+  logic [15:0]  read_past;
+  logic         fill_cur;
+  logic         fill_nxt;
   logic         want_cur;
   logic         want_nxt;
 
@@ -593,14 +700,22 @@ module lzp_input (
                    && !(read_wait && read_wait_idx == read_idx);
 
   assign read_beat = {cand_rdata[1], cand_rdata[0]};
-  assign read_fpos = (read_wait_idx == cidx_q) ? fpos_q : fpos_inc;
+  assign read_fpos = (read_ahead == 16'd0) ? fpos_q : fpos_inc;
+
+  // Place the returning beat by its distance from the head, for each way the head can move
+  assign read_ahead = read_wait_idx - cidx_q;
+  assign read_past = read_ahead - 16'(skip_q);
 
   always_comb begin
-    cidx_next = cidx_q;
     if (jump_go) begin
-      cidx_next = cidx_q + 16'(skip_q);
+      fill_cur = read_past == 16'd0;
+      fill_nxt = read_past == 16'd1;
     end else if (step_move && !jumping_q) begin
-      cidx_next = cidx_q + 16'd1;
+      fill_cur = read_ahead == 16'd1;
+      fill_nxt = read_ahead == 16'd2;
+    end else begin
+      fill_cur = read_ahead == 16'd0;
+      fill_nxt = read_ahead == 16'd1;
     end
   end
 
@@ -624,9 +739,9 @@ module lzp_input (
         nxt_valid <= 1'b0;
       end
 
-      if (read_wait && read_wait_idx == cidx_next) begin
+      if (read_wait && fill_cur) begin
         cur_valid <= 1'b1;
-      end else if (read_wait && read_wait_idx == cidx_next + 16'd1) begin
+      end else if (read_wait && fill_nxt) begin
         nxt_valid <= 1'b1;
       end
     end
@@ -638,11 +753,11 @@ module lzp_input (
       cur_bad <= nxt_bad;
       cur_live <= nxt_live;
     end
-    if (read_wait && read_wait_idx == cidx_next) begin
+    if (read_wait && fill_cur) begin
       cur_data <= clean_beat(read_beat, read_fpos);
       cur_bad <= bad_slots(read_beat, read_fpos);
       cur_live <= live_slots(read_beat);
-    end else if (read_wait && read_wait_idx == cidx_next + 16'd1) begin
+    end else if (read_wait && fill_nxt) begin
       nxt_data <= clean_beat(read_beat, read_fpos);
       nxt_bad <= bad_slots(read_beat, read_fpos);
       nxt_live <= live_slots(read_beat);
@@ -653,8 +768,8 @@ module lzp_input (
   logic [2:0] bad_now;
 
   assign cand_valid = cur_valid || at_end;
-  assign cand_data = (at_end || frame_start) ? 128'd0 : cur_data;
-  assign bad_now = at_end ? 3'd0 : (frame_start ? cur_live : cur_bad);
+  assign cand_data = cand_zero_q ? 128'd0 : cur_data;
+  assign bad_now = at_end ? 3'd0 : (start_q ? cur_live : cur_bad);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -765,6 +880,12 @@ module lzp_input (
         else $error("byte ring overrun");
       assert (cand_backlog[15] || cand_backlog <= 16'd256) else $error("candidate buffer overrun");
       assert (!(skid_push && skid_count == 2'd2)) else $error("candidate skid overrun");
+      assert (end_head_valid == (end_wr != end_head_rd)
+              && (!end_head_valid || end_head_addr == end_mem[end_head_rd[1:0]]))
+        else $error("frame end register differs from its queue");
+      assert (at_end == (end_head_valid && head_q == end_head_addr)) else $error("head end flag differs");
+      assert (start_q == (fpos_q == 20'd0)) else $error("frame start flag differs");
+      assert (below_q == ($signed({written_word, 4'd0} - head_q) >= 0)) else $error("history flag differs");
     end
   end
 

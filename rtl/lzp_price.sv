@@ -174,7 +174,13 @@ module lzp_price (
   end
 
   // Running totals of each alphabet
-  logic [23:0] lit_total [2];
+  // Each total starts from the size of its alphabet, so that the build takes its logarithm without an adder.
+  localparam logic [24:0] LIT_START = 25'd256;
+  localparam logic [23:0] LL_START = 24'(LL_CODES);
+  localparam logic [23:0] ML_START = 24'(ML_CODES);
+  localparam logic [23:0] OF_START = 24'(OF_CODES);
+
+  logic [24:0] lit_total [2];
   logic [23:0] ll_total;
   logic [23:0] ml_total;
   logic [23:0] of_total;
@@ -189,17 +195,17 @@ module lzp_price (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lit_total[0] <= 24'd0;
-      lit_total[1] <= 24'd0;
-      ll_total <= 24'd0;
-      ml_total <= 24'd0;
-      of_total <= 24'd0;
+      lit_total[0] <= LIT_START;
+      lit_total[1] <= LIT_START;
+      ll_total <= LL_START;
+      ml_total <= ML_START;
+      of_total <= OF_START;
     end else begin
       if (lit_write_phase && lit_old_count != 16'hFFFF) begin
-        lit_total[lit_rmw_half] <= lit_total[lit_rmw_half] + 24'd1;
+        lit_total[lit_rmw_half] <= lit_total[lit_rmw_half] + 25'd1;
       end
       if (lit_total_clear) begin
-        lit_total[clear_half] <= 24'd0;
+        lit_total[clear_half] <= LIT_START;
       end
       if (code_write_phase && code_old_count != 16'hFFFF) begin
         if (code_rmw_addr < 7'(ML_BASE)) begin
@@ -211,9 +217,9 @@ module lzp_price (
         end
       end
       if (code_total_clear) begin
-        ll_total <= 24'd0;
-        ml_total <= 24'd0;
-        of_total <= 24'd0;
+        ll_total <= LL_START;
+        ml_total <= ML_START;
+        of_total <= OF_START;
       end
     end
   end
@@ -296,10 +302,10 @@ module lzp_price (
 
   always_ff @(posedge clk) begin
     if (job_prep) begin
-      lit_total_log <= log_approx(25'(lit_total[clear_half]) + 25'd256);
-      ll_total_log <= log_approx(25'(ll_total) + 25'(LL_CODES));
-      ml_total_log <= log_approx(25'(ml_total) + 25'(ML_CODES));
-      of_total_log <= log_approx(25'(of_total) + 25'(OF_CODES));
+      lit_total_log <= log_approx(lit_total[clear_half]);
+      ll_total_log <= log_approx(25'(ll_total));
+      ml_total_log <= log_approx(25'(ml_total));
+      of_total_log <= log_approx(25'(of_total));
     end
   end
 

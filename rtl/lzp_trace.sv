@@ -158,7 +158,7 @@ module lzp_trace (
   logic        bp_take;
 
   // Walk reader
-  typedef enum logic [1:0] {READ_T, DATA_T, READ_U, DATA_U} walk_state_t;
+  typedef enum logic [2:0] {READ_T, LOAD_T, DATA_T, READ_U, LOAD_U, DATA_U} walk_state_t;
   walk_state_t walk_state;
   logic        read_go;
   logic [11:0] read_addr;
@@ -173,8 +173,6 @@ module lzp_trace (
   localparam int QW = 13 + 13 + 21 + 13 + 5;
   logic [QW-1:0] queue_mem [2];
   logic [1:0]    queue_count;
-  logic          queue_rd;
-  logic          queue_wr;
   logic          queue_push;
   logic [QW-1:0] queue_in;
   logic          queue_pop;
@@ -220,7 +218,9 @@ module lzp_trace (
   // Take back-pointers, hold one until the walk has left its address
   assign hold_addr = bp_address(hold_pos[11:0], hold_parity);
   assign hold_clear = !walk_active || (walk_parity != hold_parity && 14'(hold_pos) <= write_limit);
-  assign hold_go = hold_valid && hold_clear && !(read_go && read_macro == hold_addr[11]);
+  // Hold the write back in every walk read cycle, whichever macro the read goes to.
+  // The read address takes a subtraction, too late for the ready to the parse.
+  assign hold_go = hold_valid && hold_clear && !read_go;
   assign bp_ready = !hold_valid || hold_go;
   assign bp_take = bp_valid && bp_ready;
 
@@ -275,7 +275,13 @@ module lzp_trace (
     end
   end
 
-  assign read_data = read_macro ? mem_rdata[1] : mem_rdata[0];
+  // Register the read word before the walk uses it.
+  // The macros sit far from this logic, and their output delay with the wire leaves no time for the clipping after it.
+  always_ff @(posedge clk) begin
+    if (walk_state == LOAD_T || walk_state == LOAD_U) begin
+      read_data <= read_macro ? mem_rdata[1] : mem_rdata[0];
+    end
+  end
 
   logic [12:0] literal_count;
   logic [12:0] literal_clip;
@@ -335,28 +341,35 @@ module lzp_trace (
       walk_pos <= wait_len;
       write_limit <= 14'd4096 - 14'(wait_len);
     end else if (walk_active) begin
+      // Let the write limit trail the walk by a cycle, off the read path.
+      // The walk only moves down, so the older limit is the lower one and holds writes back a cycle at most.
+      write_limit <= 14'd4096 - 14'(walk_pos);
       case (walk_state)
         READ_T: begin
           if (read_go) begin
-            walk_state <= DATA_T;
+            walk_state <= LOAD_T;
           end
+        end
+        LOAD_T: begin
+          walk_state <= DATA_T;
         end
         DATA_T: begin
           if (queue_push) begin
             walk_state <= READ_T;
             walk_pos <= next_pos;
-            write_limit <= 14'd4096 - 14'(next_pos);
           end else begin
             walk_state <= READ_U;
           end
         end
         READ_U: begin
+          walk_state <= LOAD_U;
+        end
+        LOAD_U: begin
           walk_state <= DATA_U;
         end
         DATA_U: begin
           walk_state <= READ_T;
           walk_pos <= next_pos;
-          write_limit <= 14'd4096 - 14'(next_pos);
         end
         default: begin
           walk_state <= READ_T;
@@ -389,29 +402,28 @@ module lzp_trace (
     end
   end
 
-  // Sequence queue
-  assign queue_head = queue_mem[queue_rd];
+  // Sequence queue, the oldest entry always in the first slot
+  assign queue_head = queue_mem[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
-      queue_rd <= 1'b0;
-      queue_wr <= 1'b0;
     end else begin
-      if (queue_push) begin
-        queue_wr <= ~queue_wr;
-      end
-      if (queue_pop) begin
-        queue_rd <= ~queue_rd;
-      end
       queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
       assert (!(queue_push && queue_count == 2'd2)) else $error("sequence queue overflow");
     end
   end
 
   always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_mem[0] <= queue_mem[1];
+    end
     if (queue_push) begin
-      queue_mem[queue_wr] <= queue_in;
+      if (queue_count == 2'(queue_pop)) begin
+        queue_mem[0] <= queue_in;
+      end else begin
+        queue_mem[1] <= queue_in;
+      end
     end
   end
 
