@@ -23,6 +23,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Repair and sign-off look at both corners, each with the macros' only view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
+
 # DFFHQx4 and DFFLQx4 have no scan twin, so repair must not bring them back.
 # The platform assigns this list after the design, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -41,7 +47,12 @@ export POST_PDN_TCL = $(DESIGN_DIR)/bumps.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Settings of the later stages, kept apart so that a change there restarts only those stages
+include $(dir $(lastword $(MAKEFILE_LIST)))clock.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))route.mk

@@ -15,6 +15,13 @@ To see the check fail, rotate one macro to R90 (E in DEF) in a copy:
   python3 scripts/check_floorplan.py --config flow/config.mk \\
       --floorplan build/flow/floorplan/floorplan.def build/flow/place/rotated.def
 It then prints "FAIL macro orientation" for that macro and exits 1.
+
+The chain rule traces the stitched chains from each scan input port to its
+output port through repeaters and lockup latches. To see it fail, cut the
+lockup latch of chain 4 out of its input net:
+  sed 's/ ( scan_chain_4_lockup_0 D )//' build/flow/place/placed.def > build/flow/place/cut.def
+It then prints "FAIL chains: scan_in[4] to scan_out[4] ends at None" and
+names the flops left on no chain.
 """
 
 import argparse
@@ -31,6 +38,13 @@ CHAINS = 16
 CHAIN_SPREAD = 2
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
+LOCKUP_LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DLL|DHL|ICG|fake|TIE)")
+FUNCTIONAL_PORT = re.compile(r"^(s_byte_|s_cand_|m_seq_|apb_)")
+SCAN_CLOCKS = ("clk", "pclk")
+BOUNDARY_CHAIN = ("scan_bnd_in", "scan_bnd_out")
 PIN_EDGES = [
     (r"^s_byte_", "west"),
     (r"^s_cand_", "west"),
@@ -75,9 +89,32 @@ def read_lef_sizes(flow_home):
     return sizes
 
 
+def read_lef_pins(flow_home):
+    """Direction of every pin of every cell and macro, by master."""
+    pins = {}
+    for path in glob.glob(os.path.join(flow_home, "platforms/asap7/lef/*.lef")):
+        with open(path) as stream:
+            macro = None
+            pin = None
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    pins[macro] = {}
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[macro][pin] = words[1]
+                elif words[:1] == ["END"] and len(words) == 2 and words[1] == pin:
+                    pin = None
+    if not pins:
+        raise OSError(f"no LEF pins under {flow_home}")
+    return pins
+
+
 def read_def(path):
     """Read units, die, rows, components, pins and nets of a DEF."""
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "units": None, "die": None}
+    design = {"rows": [], "components": {}, "pins": {}, "directions": {}, "nets": {}, "units": None, "die": None}
     with open(path) as stream:
         text = stream.read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -119,6 +156,8 @@ def read_def(path):
             continue
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
         design["pins"][words[1]] = (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        design["directions"][words[1]] = direction.group(1) if direction else None
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if not section:
@@ -253,44 +292,207 @@ def check_routing(settings, report):
         report.failed("routing", f"MAX_ROUTING_LAYER is {layer}, wanted M7")
 
 
-def check_chains(design, report):
+class Netlist:
+    """Connectivity of a DEF, with pin directions from the LEF."""
+
+    def __init__(self, design, lef_pins):
+        self.components = design["components"]
+        self.directions = design["directions"]
+        self.lef_pins = lef_pins
+        self.pins_of_net = design["nets"]
+        self.net_of_pin = {}
+        for net, pins in self.pins_of_net.items():
+            for owner, pin in pins:
+                self.net_of_pin[(owner, pin)] = net
+
+    def master(self, owner):
+        return self.components[owner]["master"] if owner in self.components else ""
+
+    def direction(self, owner, pin):
+        if owner == "PIN":
+            # A port that drives the net is an input of the block
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(self.directions.get(pin))
+        return self.lef_pins.get(self.master(owner), {}).get(pin)
+
+    def pins(self, owner, direction):
+        for pin, pin_direction in self.lef_pins.get(self.master(owner), {}).items():
+            if pin_direction == direction and (owner, pin) in self.net_of_pin:
+                yield pin
+
+    def clock_of(self, owner):
+        """Port that clocks a cell, through repeaters and clock gates."""
+        net = self.net_of_pin.get((owner, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            driver = next(((name, pin) for name, pin in self.pins_of_net.get(net, [])
+                           if self.direction(name, pin) == "OUTPUT"), None)
+            if driver is None:
+                return None
+            name, pin = driver
+            if name == "PIN":
+                return pin
+            master = self.master(name)
+            if REPEATER.match(master):
+                net = self.net_of_pin.get((name, "A"))
+            elif master.startswith("ICG"):
+                net = self.net_of_pin.get((name, "CLK"))
+            else:
+                return None
+        return None
+
+    def next_stage(self, net):
+        """First scan input, lockup latch or port behind a net, through repeaters, with the inversions passed."""
+        front = [(net, 0)]
+        seen = {net}
+        for _ in range(32):
+            following = []
+            for current, parity in front:
+                for owner, pin in self.pins_of_net.get(current, []):
+                    master = self.master(owner)
+                    if owner == "PIN" and self.directions.get(pin) == "OUTPUT":
+                        if pin.startswith("scan_"):
+                            return owner, pin, parity
+                    elif pin == "SI" and SCAN_FLOP.match(master):
+                        return owner, pin, parity
+                    elif pin == "D" and LOCKUP_LATCH.match(master):
+                        return owner, pin, parity
+                    elif pin == "A" and REPEATER.match(master):
+                        output = self.net_of_pin.get((owner, "Y"))
+                        if output and output not in seen:
+                            seen.add(output)
+                            following.append((output, parity ^ bool(INVERTER.match(master))))
+            front = following
+            if not front:
+                break
+        return None
+
+    def trace(self, start, end):
+        """Flops and lockup latches of the chain from port start, with the inversion count at each one's input."""
+        chain = {"start": start, "end": end, "elements": [], "reached": None, "inverted": 0}
+        net = self.net_of_pin.get(("PIN", start))
+        parity = 0
+        seen = set()
+        while net is not None:
+            stage = self.next_stage(net)
+            if stage is None:
+                break
+            owner, pin, flips = stage
+            parity ^= flips
+            if owner == "PIN":
+                chain["reached"] = pin
+                break
+            if owner in seen:
+                break
+            seen.add(owner)
+            kind = "flop" if pin == "SI" else "lockup"
+            chain["elements"].append({"name": owner, "kind": kind, "clock": self.clock_of(owner), "inverted": parity})
+            if kind == "flop":
+                parity ^= 1
+                net = self.net_of_pin.get((owner, "QN"))
+            else:
+                net = self.net_of_pin.get((owner, "Q"))
+        chain["inverted"] = parity
+        return chain
+
+    def port_flops(self, port):
+        """Scan flops that a functional port reaches through the fewest cells."""
+        net = self.net_of_pin.get(("PIN", port))
+        forward = self.directions.get(port) == "INPUT"
+        front = [net] if net else []
+        seen = set(front)
+        for _ in range(8):
+            flops = set()
+            following = []
+            for current in front:
+                for owner, pin in self.pins_of_net.get(current, []):
+                    if owner == "PIN":
+                        continue
+                    master = self.master(owner)
+                    direction = self.direction(owner, pin)
+                    if direction != ("INPUT" if forward else "OUTPUT"):
+                        continue
+                    if SCAN_FLOP.match(master):
+                        if not forward or pin == "D":
+                            flops.add(owner)
+                        continue
+                    if SEQUENTIAL.match(master):
+                        continue
+                    for other in self.pins(owner, "OUTPUT" if forward else "INPUT"):
+                        other_net = self.net_of_pin[(owner, other)]
+                        if other_net not in seen:
+                            seen.add(other_net)
+                            following.append(other_net)
+            if flops:
+                return flops
+            front = following
+        return set()
+
+
+def chain_ports(count):
+    ports = [(f"scan_in[{index}]", f"scan_out[{index}]") for index in range(count)]
+    return ports + [BOUNDARY_CHAIN]
+
+
+def trace_chains(netlist):
+    return [netlist.trace(start, end) for start, end in chain_ports(CHAINS)]
+
+
+def check_chains(design, lef_pins, report):
     components = design["components"]
     scan_flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
-    sinks_by_net = design["nets"]
-    net_of_pin = {}
-    for net, pins in sinks_by_net.items():
-        for owner, pin in pins:
-            net_of_pin[(owner, pin)] = net
-    stitched = [flop for flop in scan_flops if (flop, "SI") in net_of_pin]
+    netlist = Netlist(design, lef_pins)
+    stitched = [flop for flop in scan_flops if (flop, "SI") in netlist.net_of_pin]
     if not stitched:
         print(f"note  chains: not stitched ({len(scan_flops)} scan flops)")
         return
 
-    lengths = []
-    for index in range(CHAINS):
-        port = f"scan_in[{index}]"
-        net = net_of_pin.get(("PIN", port))
-        length = 0
-        seen = set()
-        while net is not None and net not in seen:
-            seen.add(net)
-            next_net = None
-            for owner, pin in sinks_by_net.get(net, []):
-                if owner == "PIN" and pin.startswith("scan_out"):
-                    next_net = None
-                    break
-                if owner in scan_flops and pin == "SI":
-                    length += 1
-                    next_net = net_of_pin.get((owner, "QN"))
-                    break
-                if owner != "PIN" and pin == "A" and re.match(r"^(BUF|INV|HB)", components[owner]["master"]):
-                    next_net = net_of_pin.get((owner, "Y"))
-            net = next_net
-        lengths.append(length)
-    if all(lengths) and max(lengths) - min(lengths) <= CHAIN_SPREAD:
-        report.passed("chains", f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops")
-    else:
+    chains = trace_chains(netlist)
+    failures = report.failures
+    placed = {}
+    for chain in chains:
+        label = f"{chain['start']} to {chain['end']}"
+        if chain["reached"] != chain["end"]:
+            report.failed("chains", f"{label} ends at {chain['reached']} after {len(chain['elements'])} cells")
+        previous = None
+        latch = None
+        for element in chain["elements"]:
+            if element["clock"] not in SCAN_CLOCKS:
+                report.failed("chain clocks", f"{element['name']} in {label} is clocked by {element['clock']}")
+            if element["kind"] == "lockup":
+                if previous is None or latch is not None or element["clock"] != previous["clock"]:
+                    report.failed("lockup", f"{element['name']} in {label} is not clocked by the flop before it")
+                latch = element
+                continue
+            if element["name"] in placed:
+                report.failed("chains", f"{element['name']} is on {placed[element['name']]} and {label}")
+            placed[element["name"]] = label
+            if previous is not None and (previous["clock"] != element["clock"]) != (latch is not None):
+                report.failed("lockup", f"{label} passes from {previous['name']} ({previous['clock']}) to "
+                              f"{element['name']} ({element['clock']}) {'through' if latch else 'without'} a latch")
+            previous = element
+            latch = None
+
+    missing = scan_flops - set(placed)
+    if missing:
+        report.failed("chains", f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+
+    boundary = set()
+    for port, direction in design["directions"].items():
+        if FUNCTIONAL_PORT.match(port) and direction in ("INPUT", "OUTPUT"):
+            boundary |= netlist.port_flops(port)
+    boundary_chain = {element["name"] for element in chains[-1]["elements"] if element["kind"] == "flop"}
+    if boundary != boundary_chain:
+        report.failed("boundary chain", f"{len(boundary_chain - boundary)} flops that no port reaches, "
+                      f"{len(boundary - boundary_chain)} port flops elsewhere")
+
+    lengths = [sum(element["kind"] == "flop" for element in chain["elements"]) for chain in chains[:-1]]
+    latches = sum(element["kind"] == "lockup" for chain in chains for element in chain["elements"])
+    if not all(lengths) or max(lengths) - min(lengths) > CHAIN_SPREAD:
         report.failed("chains", f"chain lengths {lengths}, wanted {CHAINS} within {CHAIN_SPREAD} flops")
+    if report.failures == failures:
+        report.passed("chains", f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops, boundary chain of "
+                      f"{len(boundary_chain)}, {latches} lockup latches, all {len(scan_flops)} scan flops")
 
 
 def main():
@@ -303,6 +505,7 @@ def main():
 
     try:
         sizes = read_lef_sizes(flow_home)
+        lef_pins = read_lef_pins(flow_home)
         settings = read_config(arguments.config)
         print(f"Reading {arguments.floorplan}")
         floorplan = read_def(arguments.floorplan)
@@ -318,7 +521,7 @@ def main():
         check_macros(placed, sizes, report)
         check_pins(placed, report)
         check_routing(settings, report)
-        check_chains(placed, report)
+        check_chains(placed, lef_pins, report)
     except (KeyError, ValueError, ZeroDivisionError) as error:
         print(f"ERROR {error}")
         return 2

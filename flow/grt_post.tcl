@@ -1,0 +1,5 @@
+# Global route figures
+
+source [file join [file dirname [info script]] corner_report.tcl]
+set ::clock_tree_built 1
+corner_report 5_1_grt
