@@ -146,9 +146,12 @@ address    name         kind  reset       contents
 
 Counter registers return the last snapshot. They count on ``clk``, wrap at
 2^32 and are cleared by ``rst_n``. A write to CTRL with ``apb_pstrb[0]`` low
-leaves it unchanged. A write of 0 or above 32 to CTRL, a write to a read-only
-register, and any access to another address answer with ``apb_pslverr`` and
-change nothing. Such a read returns 0.
+leaves it unchanged. A write of 0 or above 32 to CTRL, a CTRL write that sets
+a bit in a strobed byte above byte 0, a write to a read-only register, an
+access to an address that is not a multiple of 4, and any access to another
+address answer with ``apb_pslverr`` and change nothing. Such a read returns
+0. A counter read while a snapshot is pending answers with ``apb_pslverr``,
+because the snapshot may be changing.
 
 A new ``BLOCK_SEGMENTS`` reaches the core by a handshake and is applied only
 while the parser is idle, so a frame is parsed with one value throughout.

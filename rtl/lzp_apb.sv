@@ -50,6 +50,7 @@ module lzp_apb (
   logic        counter_word;
   logic        ctrl_write;
   logic        ctrl_value_ok;
+  logic        reserved_set;
   logic        snapshot_write;
   logic [31:0] read_data;
   logic        read_error;
@@ -118,7 +119,10 @@ module lzp_apb (
   assign word = paddr_q[11:2];
   assign aligned = paddr_q[1:0] == 2'd0;
   assign counter_word = word >= BYTES_WORD && word <= CYCLES_WORD;
-  assign ctrl_value_ok = pwdata_q[7:0] != 8'd0 && pwdata_q[7:0] <= 8'd32;
+  assign ctrl_value_ok = pwdata_q[7:0] != 8'd0 && pwdata_q[7:0] <= 8'd32 && !reserved_set;
+
+  // Refuse a write that sets a reserved bit in a strobed byte
+  assign reserved_set = |(pwdata_q[31:8] & {{8{pstrb_q[3]}}, {8{pstrb_q[2]}}, {8{pstrb_q[1]}}});
   assign ctrl_write = access && pwrite_q && aligned && word == CTRL_WORD && pstrb_q[0];
   assign snapshot_write = access && pwrite_q && aligned && word == SNAPSHOT_WORD && pstrb_q[0] && pwdata_q[0];
 
@@ -151,7 +155,7 @@ module lzp_apb (
   always_comb begin
     write_error = 1'b1;
     if (aligned && word == CTRL_WORD) begin
-      write_error = pstrb_q[0] && !ctrl_value_ok;
+      write_error = (pstrb_q[0] || reserved_set) && !ctrl_value_ok;
     end else if (aligned && word == SNAPSHOT_WORD) begin
       write_error = 1'b0;
     end
