@@ -174,37 +174,57 @@ module lzp_parse #(
 
   assign frame_end_now = look_last && look_avail == 13'd0;
 
-  // Chain the slot ranges on clips saturated at 33, since a longer slot makes the position long anyway
+  // Range the slots on lengths saturated at 33, since a longer slot makes the position long anyway
+  // A slot beats the earlier ones after the segment clip when its length is larger and theirs lie below
+  // the clip, so the pairwise compares do not wait for the clip.
   always_comb begin
-    logic [5:0] floor;
-    logic [5:0] clip;
-    logic [5:0] end_short;
-    logic [5:0] avail_short;
+    logic [3:0][5:0] saturated;
+    logic [3:0][3:0] above;
+    logic [3:0]      short;
+    logic [5:0]      longest;
+    logic [5:0]      floor;
+    logic [5:0]      end_short;
+    logic [5:0]      avail_short;
     avail_short = look_avail > 13'd32 ? 6'd33 : look_avail[5:0];
     end_short = look_last && avail_short < left_short ? avail_short : left_short;
     slot_long = 1'b0;
     slot_max = '0;
     slot_clipped = '0;
-    floor = 6'd2;
     for (int i = 0; i < 4; i++) begin
       slot_len[i] = cand_data[32 * i + 20 +: 12];
       slot_off[i] = cand_data[32 * i +: 20];
       slot_ok[i] = !frame_end_now && slot_len[i] >= 12'd3 && slot_off[i] != 20'd0;
-      clip = slot_len[i] > 12'd32 ? 6'd33 : slot_len[i][5:0];
-      clip = !slot_ok[i] ? 6'd0 : clip < end_short ? clip : end_short;
-      slot_clip[i] = clip;
-      slot_long = slot_long || clip == 6'd33;
+      saturated[i] = !slot_ok[i] ? 6'd0 : slot_len[i] > 12'd32 ? 6'd33 : slot_len[i][5:0];
+      short[i] = saturated[i] < end_short;
+      slot_clip[i] = short[i] ? saturated[i] : end_short;
+      slot_long = slot_long || saturated[i] == 6'd33 && end_short == 6'd33;
       if (slot_ok[i] && slot_len[i] > slot_max) begin
         slot_max = slot_len[i];
-      end
-      slot_low[i] = floor + 6'd1;
-      slot_arc[i] = clip > floor;
-      if (slot_arc[i]) begin
-        floor = clip;
       end
       // The frame end decides the count only where it cuts deeper than the segment end.
       if (slot_ok[i] && look_last && {1'b0, slot_len[i]} > look_avail && seg_left > look_avail) begin
         slot_clipped = slot_clipped + 3'd1;
+      end
+    end
+
+    // Compare the slots pairwise
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        above[i][j] = saturated[i] > saturated[j];
+      end
+    end
+
+    // Open each slot above the clipped lengths before it
+    longest = '0;
+    for (int i = 0; i < 4; i++) begin
+      slot_arc[i] = saturated[i] > 6'd2 && end_short > 6'd2;
+      for (int j = 0; j < i; j++) begin
+        slot_arc[i] = slot_arc[i] && above[i][j] && short[j];
+      end
+      floor = longest < end_short ? longest : end_short;
+      slot_low[i] = (floor > 6'd2 ? floor : 6'd2) + 6'd1;
+      if (i == 0 || above[i][0] && (i < 2 || above[i][1]) && (i < 3 || above[i][2])) begin
+        longest = saturated[i];
       end
     end
     slot_jump = {1'b0, slot_max} < seg_left ? {1'b0, slot_max} : seg_left;
@@ -265,16 +285,18 @@ module lzp_parse #(
   logic [LANES-1:0][1:0]        arc_lag;
   logic [LANES-1:0][5:0]        arc_low;
   logic [LANES-1:0][5:0]        arc_high;
+  logic [LANES-1:0][31:0]       arc_mask;
+  logic [LANES-1:0][3:0]        arc_pick;
   logic [LANES-1:0][2:0]        arc_kind;
   logic [LANES-1:0][20:0]       arc_ofv;
   logic [30*8-1:0]              lane_ml_price;
   logic [LANES-1:0]             lane_valid;
-  logic [LANES-1:0][5:0]        lane_low;
-  logic [LANES-1:0][5:0]        lane_high;
+  logic [LANES-1:0][31:0]       lane_hit;
   logic [LANES-1:0][2:0]        lane_offset;
   logic [LANES-1:0][2:0]        lane_kind;
   logic [LANES-1:0][12:0]       lane_upper;
-  logic [LANES-1:0][31:0][8:0]  lane_lower;
+  logic [LANES-1:0][7:0]        lane_base;
+  logic [LANES-1:0][31:0][7:0]  lane_price;
   logic [LANES-1:0][20:0]       lane_ofv;
 
   logic                         lit_valid_q;
@@ -338,16 +360,18 @@ module lzp_parse #(
     .arc_lag    (arc_lag),
     .arc_low    (arc_low),
     .arc_high   (arc_high),
+    .arc_mask   (arc_mask),
+    .arc_pick   (arc_pick),
     .arc_kind   (arc_kind),
     .arc_ofv    (arc_ofv),
     .ml_price   (lane_ml_price),
     .lane_valid  (lane_valid),
-    .lane_low    (lane_low),
-    .lane_high   (lane_high),
+    .lane_hit    (lane_hit),
     .lane_offset (lane_offset),
     .lane_kind   (lane_kind),
     .lane_upper  (lane_upper),
-    .lane_lower  (lane_lower),
+    .lane_base   (lane_base),
+    .lane_price  (lane_price),
     .lane_ofv    (lane_ofv)
   );
 
@@ -359,12 +383,12 @@ module lzp_parse #(
     .shift      (go_step),
     .clear      (restart),
     .lane_valid  (lane_valid),
-    .lane_low    (lane_low),
-    .lane_high   (lane_high),
+    .lane_hit    (lane_hit),
     .lane_offset (lane_offset),
     .lane_kind   (lane_kind),
     .lane_upper  (lane_upper),
-    .lane_lower  (lane_lower),
+    .lane_base   (lane_base),
+    .lane_price  (lane_price),
     .lane_ofv    (lane_ofv),
     .lit_valid   (lit_valid_q),
     .lit_cost    (lit_cost_q),
@@ -652,9 +676,9 @@ module lzp_parse #(
   logic        c3_valid;
   logic [3:0]  c3_serial;
   logic [20:0] c3_cost;
+  logic [8:0]  c3_llp;
   logic [3:0][20:0] c3_ofv;
   logic [3:0][9:0]  c3_ofp;
-  logic [8:0]  c3_llp;
   logic [1:0][8:0]  c3_rep_ofp;
   logic [3:0][5:0]  c3_low;
   logic [3:0][5:0]  c3_high;
@@ -731,19 +755,32 @@ module lzp_parse #(
       price = c2_default ? DEFAULT_OF : of_code_price[8 * code +: 8];
       c2_ofp[i] = {2'd0, price} + {2'd0, code, 3'd0};
     end
-    price = c2_default ? DEFAULT_LL : ll_code_price[8 * c2_ll[10:5] +: 8];
+    price = DEFAULT_LL;
+    if (!c2_default) begin
+      for (int c = 0; c < 36; c++) begin
+        if (c2_ll[10:5] == 6'(c)) begin
+          price = ll_code_price[8 * c +: 8];
+        end
+      end
+    end
     c2_llp = {1'b0, price} + {1'b0, c2_ll[4:0], 3'd0};
     c2_rep_ofp[0] = {1'b0, c2_default ? DEFAULT_OF : of_code_price[7:0]};
     c2_rep_ofp[1] = {1'b0, c2_default ? DEFAULT_OF : of_code_price[15:8]} + 9'd8;
   end
 
   // Stage 3: base costs
+  // The upper bits take the increment by the carry of the low eleven, to keep the long carry out of the sum.
   always_comb begin
+    logic [11:0] low;
+    logic [9:0]  upper_next;
+    upper_next = c3_cost[20:11] + 10'd1;
     for (int i = 0; i < 4; i++) begin
-      c3_base[i] = c3_cost + {12'd0, c3_llp} + {11'd0, c3_ofp[i]};
+      low = {1'b0, c3_cost[10:0]} + {3'd0, c3_llp} + {2'd0, c3_ofp[i]};
+      c3_base[i] = {low[11] ? upper_next : c3_cost[20:11], low[10:0]};
     end
     for (int r = 0; r < 2; r++) begin
-      c3_rep_base[r] = c3_cost + {12'd0, c3_llp} + {12'd0, c3_rep_ofp[r]};
+      low = {1'b0, c3_cost[10:0]} + {3'd0, c3_llp} + {3'd0, c3_rep_ofp[r]};
+      c3_rep_base[r] = {low[11] ? upper_next : c3_cost[20:11], low[10:0]};
     end
   end
 
@@ -817,9 +854,9 @@ module lzp_parse #(
     if (c2_move) begin
       c3_serial <= c2_serial;
       c3_cost <= c2_cost;
+      c3_llp <= c2_llp;
       c3_ofv <= c2_ofv;
       c3_ofp <= c2_ofp;
-      c3_llp <= c2_llp;
       c3_rep_ofp <= c2_rep_ofp;
       c3_low <= c2_low;
       c3_high <= c2_high;
@@ -889,11 +926,14 @@ module lzp_parse #(
   logic [6:0][20:0]  source_ofv;
   logic [6:0][3:0]   source_serial;
   logic [6:0][1:0]   source_lag;
-  logic [6:0][5:0]   source_first;
-  logic [6:0][5:0]   source_last;
+  logic [6:0][31:0]  source_mask;
+  logic [6:0][3:0]   source_pick;
   logic [6:0]        source_take;
+  logic [2:0][3:0]   overlap;
   logic              lane_default;
 
+  // Mark the window entries of each source
+  // Entry e lies e positions after the head, so the arc from a source lag behind it has length e + lag.
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       source_valid[r] = result_valid && result_arc[r] && rep_base_ok[result_serial[1:0]];
@@ -916,18 +956,47 @@ module lzp_parse #(
       source_lag[3 + i] = 2'(serial - ci_serial);
     end
     for (int s = 0; s < 7; s++) begin
-      source_first[s] = source_low[s] - {4'd0, source_lag[s]};
-      source_last[s] = source_high[s] - {4'd0, source_lag[s]};
+      for (int offset = 1; offset < 5; offset++) begin
+        source_pick[s][offset - 1] = {1'b0, source_lag[s]} + {2'd0, go_step} == 3'(offset);
+      end
+      for (int e = 0; e < 32; e++) begin
+        source_mask[s][e] = 6'(e) + {4'd0, source_lag[s]} >= source_low[s]
+          && 6'(e) + {4'd0, source_lag[s]} <= source_high[s];
+      end
+    end
+    for (int r = 0; r < 3; r++) begin
+      for (int i = 0; i < 4; i++) begin
+        overlap[r][i] = (source_mask[r] & source_mask[3 + i]) != 32'd0;
+      end
     end
   end
 
   // Give each source a lane unless its entries meet those of a source already taken (DR-15)
-  // Repeats of one position and candidates of one position are disjoint among themselves.
+  // Repeats come first. Repeats of one position and candidates of one position are disjoint among
+  // themselves, so only a candidate can be held back.
   always_comb begin
     int count;
     logic clash;
     count = 0;
     source_take = '0;
+    for (int s = 0; s < 7; s++) begin
+      clash = 1'b0;
+      if (s >= 3) begin
+        for (int r = 0; r < 3; r++) begin
+          clash = clash || source_take[r] && overlap[r][s - 3];
+        end
+      end
+      if (source_valid[s] && !clash && count < LANES) begin
+        source_take[s] = 1'b1;
+        count = count + 1;
+      end
+    end
+  end
+
+  // Route the taken sources to the lanes in order
+  always_comb begin
+    int count;
+    count = 0;
     arc_valid = '0;
     arc_base = '0;
     arc_lag = '0;
@@ -935,16 +1004,10 @@ module lzp_parse #(
     arc_high = '0;
     arc_kind = '0;
     arc_ofv = '0;
+    arc_mask = '0;
+    arc_pick = '0;
     for (int s = 0; s < 7; s++) begin
-      clash = 1'b0;
-      for (int t = 0; t < s; t++) begin
-        if ((s < 3) != (t < 3) && source_take[t] && source_first[s] <= source_last[t]
-            && source_first[t] <= source_last[s]) begin
-          clash = 1'b1;
-        end
-      end
-      if (source_valid[s] && !clash && count < LANES) begin
-        source_take[s] = 1'b1;
+      if (source_take[s] && count < LANES) begin
         arc_valid[count] = 1'b1;
         arc_base[count] = source_base[s];
         arc_lag[count] = source_lag[s];
@@ -952,6 +1015,8 @@ module lzp_parse #(
         arc_high[count] = source_high[s];
         arc_kind[count] = source_kind[s];
         arc_ofv[count] = source_ofv[s];
+        arc_mask[count] = source_mask[s];
+        arc_pick[count] = source_pick[s];
         count = count + 1;
       end
     end

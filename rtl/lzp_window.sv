@@ -8,12 +8,12 @@ module lzp_window #(
   input  logic                        shift,
   input  logic                        clear,
   input  logic [LANES-1:0]            lane_valid,
-  input  logic [LANES-1:0][5:0]       lane_low,
-  input  logic [LANES-1:0][5:0]       lane_high,
+  input  logic [LANES-1:0][31:0]      lane_hit,
   input  logic [LANES-1:0][2:0]       lane_offset,
   input  logic [LANES-1:0][2:0]       lane_kind,
   input  logic [LANES-1:0][12:0]      lane_upper,
-  input  logic [LANES-1:0][31:0][8:0] lane_lower,
+  input  logic [LANES-1:0][7:0]       lane_base,
+  input  logic [LANES-1:0][31:0][7:0] lane_price,
   input  logic [LANES-1:0][20:0]      lane_ofv,
   input  logic                        lit_valid,
   input  logic [20:0]                 lit_cost,
@@ -55,29 +55,60 @@ module lzp_window #(
     logic [20:0] in_cost;
     logic [7:0]  in_key;
     logic [20:0] in_ofv;
+    logic        arc_below;
     logic        replace;
 
+    // Merge the lanes that reach this entry
+    // The compare adds the length price in carry-save form, so no carry chain runs ahead of it.
     always_comb begin
-      logic [5:0] length;
-      arc_cost[e] = '0;
+      logic [5:0]  length;
+      logic [12:0] upper;
+      logic [12:0] upper_next;
+      logic [7:0]  base;
+      logic [7:0]  price;
+      logic [8:0]  lower;
+      logic [29:0] arc_part;
+      logic [29:0] price_part;
+      logic [29:0] stored_part;
+      logic [31:0] difference;
+      upper = '0;
+      upper_next = '0;
+      base = '0;
+      price = '0;
       arc_key[e] = '0;
       arc_ofv[e] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         length = 6'(e) + {3'd0, lane_offset[lane]};
-        hit[e][lane] = lane_valid[lane] && length >= lane_low[lane] && length <= lane_high[lane];
+        hit[e][lane] = lane_valid[lane] && lane_hit[lane][e];
         if (hit[e][lane]) begin
-          arc_cost[e] |= {lane_lower[lane][e][8] ? upper_carry[lane] : lane_upper[lane], lane_lower[lane][e][7:0]};
+          upper |= lane_upper[lane];
+          upper_next |= upper_carry[lane];
+          base |= lane_base[lane];
+          price |= lane_price[lane][e];
           arc_key[e] |= {5'(6'd32 - length), lane_kind[lane]};
           arc_ofv[e] |= lane_ofv[lane];
         end
       end
       arc_valid[e] = hit[e] != '0;
+      // Take the carry from a compare, which is shallower than the adder
+      lower = {price > ~base, base + price};
+      arc_cost[e] = {lower[8] ? upper_next : upper, lower[7:0]};
+
+      // Compare by the sign of arc minus stored arrival
+      arc_part = {1'b0, upper, base, arc_key[e]};
+      price_part = {14'd0, price, 8'd0};
+      stored_part = ~{1'b0, entry_cost[e], entry_key[e]};
+      difference = {2'd0, arc_part ^ price_part ^ stored_part}
+        + {1'b0, arc_part & price_part | arc_part & stored_part | price_part & stored_part, 1'b0} + 32'd1;
+      arc_below = !difference[30];
     end
 
     // Take the cheaper of the literal and the arc at the first entry
     if (e == 0) begin : g_literal
+      logic literal_wins;
       always_comb begin
-        if (lit_valid && (!arc_valid[0] || {lit_cost, LITERAL_KEY} < {arc_cost[0], arc_key[0]})) begin
+        literal_wins = lit_valid && (!arc_valid[0] || {lit_cost, LITERAL_KEY} < {arc_cost[0], arc_key[0]});
+        if (literal_wins) begin
           in_valid = 1'b1;
           in_cost = lit_cost;
           in_key = LITERAL_KEY;
@@ -88,15 +119,16 @@ module lzp_window #(
           in_key = arc_key[0];
           in_ofv = arc_ofv[0];
         end
+        replace = in_valid && (!entry_valid[e] || {in_cost, in_key} < {entry_cost[e], entry_key[e]});
       end
     end else begin : g_arc
       assign in_valid = arc_valid[e];
       assign in_cost = arc_cost[e];
       assign in_key = arc_key[e];
       assign in_ofv = arc_ofv[e];
+      assign replace = arc_valid[e] && (!entry_valid[e] || arc_below);
     end
 
-    assign replace = in_valid && (!entry_valid[e] || {in_cost, in_key} < {entry_cost[e], entry_key[e]});
     assign best_valid[e] = entry_valid[e] || in_valid;
     assign best_cost[e] = replace ? in_cost : entry_cost[e];
     assign best_key[e] = replace ? in_key : entry_key[e];
