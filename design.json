@@ -35,6 +35,7 @@
   "bench": {
     "top": "bhujia_lzp_tb",
     "files": [
+      "tb/lzp_fault_pkg.sv",
       "tb/macros/ICGx1_ASAP7_75t_R.sv",
       "tb/macros/fakeram_256x128.sv",
       "tb/macros/fakeram_256x64.sv",

@@ -211,6 +211,158 @@ def malformed_frames():
     return frames
 
 
+def long_run_frame():
+    """Incompressible run past 16,384 literals, then short matches priced by that run."""
+    rng = random.Random(303)
+    run = 16400
+    buffer = bytearray(rng.randrange(256) for _ in range(run)) + bytearray(text(rng, 4000))
+    for position in range(3, run):
+        differ(buffer, position, [1, 4, 8], rng)
+    overrides = {position: [] for position in range(run)}
+    cursor = place(buffer, rng, run, [(50, 3), (0, 2), (70, 4), (0, 3), (90, 5), (0, 2), (37, 6), (0, 4)],
+                   overrides)
+
+    # Literal runs of every long literal-length code before a match, within the same segment
+    for count in (300, 1100, 2100):
+        start = cursor
+        cursor = place(buffer, rng, cursor, [(0, count), (40, 12)], overrides)
+        for position in range(start, cursor - 12):
+            overrides[position] = []
+    assert cursor < 20480 and cursor < len(buffer)
+    return frame(buffer, overrides)
+
+
+def long_lengths_frame():
+    """Long candidates of every long match-length code."""
+    rng = random.Random(307)
+    buffer = bytearray(text(rng, 4000))
+    overrides = {}
+    for position, offset, length in ((300, 250, 200), (600, 500, 400), (1100, 1000, 700), (1900, 1800, 1500)):
+        copy(buffer, position, offset, length)
+        differ(buffer, position + length, [offset], rng)
+        overrides[position] = [(offset, length)]
+    return frame(buffer, overrides)
+
+
+def offset_at_position_frames():
+    """Candidates whose offset equals their position, at small positions."""
+    frames = []
+    rng = random.Random(304)
+    for position in range(1, 9):
+        length = 24
+        head = bytes(rng.randrange(256) for _ in range(position))
+        body = (head * (1 + (position + length) // position))[:position + length]
+        buffer = bytearray(body + bytes(rng.randrange(256) for _ in range(20)))
+        differ(buffer, position + length, [position], rng)
+        overrides = {index: [] for index in range(len(buffer))}
+        overrides[position] = [(position, length)]
+        frames.append(frame(buffer, overrides))
+
+    # Offset 1 at position 2, where the repeat code is usable only by one byte
+    buffer = bytearray(b"ab" + b"b" * 30 + bytes(rng.randrange(256) for _ in range(40)))
+    differ(buffer, 32, [1], rng)
+    overrides = {index: [] for index in range(len(buffer))}
+    overrides[2] = [(1, 30)]
+    frames.append(frame(buffer, overrides))
+    return frames
+
+
+def power_offset_frame(delta):
+    """Offset equal to the position at 2^k + delta."""
+    rng = random.Random(305 + delta)
+    buffer = bytearray(text(rng, 4200))
+    overrides = {}
+    for power in range(4, 13):
+        position = (1 << power) + delta
+        copy(buffer, position, position, 12)
+        differ(buffer, position + 12, [position], rng)
+        overrides[position] = [(position, 12)]
+    return frame(buffer, overrides)
+
+
+def frame_end_frame(size, seed):
+    """Candidates that run past the frame end, from every distance that is not a long candidate."""
+    rng = random.Random(seed)
+    buffer = bytearray(text(rng, size))
+    offset = 700 if size > 1000 else 90
+    copy(buffer, size - 40, offset, 40)
+    overrides = {}
+    for distance in range(3, 33):
+        position = size - distance
+        overrides[position] = [(offset, distance + 1 + (distance * 7) % 40)]
+    for distance in range(33, 41):
+        overrides[size - distance] = []
+    return frame(buffer, overrides)
+
+
+def landing_frame(gap, seed):
+    """A long candidate that lands gap bytes before the second block, with its bytes still to count."""
+    rng = random.Random(seed)
+    buffer = bytearray(text(rng, 6000))
+    target = 4096 - gap
+    position = target - 3000
+    length = 3000 if gap else 3500
+    copy(buffer, position, 1000, length)
+    differ(buffer, position + length, [1000], rng)
+    return frame(buffer, {position: [(1000, length)]})
+
+
+def frame_end_landing_frame():
+    """A long candidate that lands on the frame end."""
+    rng = random.Random(306)
+    buffer = bytearray(text(rng, 2000))
+    copy(buffer, 1900, 900, 100)
+    return frame(buffer, {1900: [(900, 100)], 1950: [(900, 80)]})
+
+
+def repeat_trim_frame():
+    """Repeat codes whose ranges are trimmed against each other, after a block that favours code 2."""
+    rng = random.Random(403)
+    buffer = bytearray(text(rng, 8200))
+    overrides = {}
+
+    # Alternate two offsets, so that the first block sends code 2 far more often than code 1
+    cursor = 600
+    for _ in range(38):
+        cursor = place(buffer, rng, cursor, [(300, 8), (0, 3), (500, 8), (0, 3)], overrides)
+    for index in range(cursor, 4096):
+        overrides.setdefault(index, [])
+
+    # Code 1 reaching past code 2 after three literals, on bytes that the first block never sent
+    seen = set(buffer[:4096])
+    rare = [value for value in range(256) if value not in seen] or [0xA5]
+    cursor = 4200
+    for near, far in ((13, 9), (16, 8), (12, 7), (16, 15), (15, 11), (11, 9), (14, 8)):
+        site = cursor + 62 + 22
+        for index in range(cursor, site - 22):
+            buffer[index] = rng.randrange(256)
+        pattern = bytes([rng.choice(rare), rng.choice(rare)]) + bytes(rng.randrange(256) for _ in range(near - 2))
+        buffer[site - 60:site - 60 + far] = pattern[:far]
+        buffer[site - 40:site - 40 + near] = pattern
+        place(buffer, rng, site - 22, [(60, 8), (0, 3), (40, 8), (0, 3)], overrides)
+        buffer[site:site + near] = pattern
+        differ(buffer, site + near, [40, 60], rng)
+        if buffer[site - 60 + far] == buffer[site + far]:
+            buffer[site - 60 + far] ^= 0x55
+        for index in range(cursor, site + near + 1):
+            if index not in (site - 22, site - 11):
+                overrides[index] = []
+        cursor = site + near + 5
+    for length in (12, 14, 16):
+        start = cursor
+        cursor = place(buffer, rng, cursor, [(600, 8), (0, 3), (200, 8), (0, 3), (90, 8), (0, 40)], overrides)
+        site = cursor
+        copy(buffer, site, 600, length)
+        differ(buffer, site + length, [600], rng)
+        for index in range(start + 19, site + length + 1):
+            overrides.setdefault(index, [])
+            if index > start + 30:
+                overrides[index] = []
+        cursor = site + length + 5
+    assert cursor < 8150
+    return frame(buffer, overrides)
+
+
 def text_frames(seed, sizes):
     return [frame(text(random.Random(seed + number), size)) for number, size in enumerate(sizes)]
 
@@ -223,10 +375,13 @@ def build_cases():
         ("frames4k", DEFAULT_BLOCK_SEGMENTS, 0, lambda: text_frames(10, [4096] * 8)),
         ("stalls", 1, THROTTLE, lambda: text_frames(30, [100, 5000, 9000])),
         ("edges", 1, 0, lambda: text_frames(100, [1, 2, 3, 15, 16, 17, 4095, 4096, 4097, 8197])
-         + [segment_end_frame(), restart_frame(), dense_frame()]),
-        ("history", DEFAULT_BLOCK_SEGMENTS, 0, lambda: [history_frame(HISTORY_SEED)]),
-        ("repeats", 1, 0, lambda: [repeats_frame(), frame(b"aaaa" + text(random.Random(402), 296))]),
-        ("malformed", DEFAULT_BLOCK_SEGMENTS, 0, malformed_frames),
+         + [segment_end_frame(), restart_frame(), dense_frame()] + offset_at_position_frames()
+         + [landing_frame(gap, 310 + gap) for gap in (0, 1, 3, 9)] + [frame_end_landing_frame(), long_lengths_frame()]),
+        ("history", DEFAULT_BLOCK_SEGMENTS, 0, lambda: [history_frame(HISTORY_SEED), long_run_frame()]),
+        ("repeats", 1, 0, lambda: [repeats_frame(), frame(b"aaaa" + text(random.Random(402), 296)),
+                                   repeat_trim_frame()] + [power_offset_frame(delta) for delta in (-1, 0, 1)]),
+        ("malformed", DEFAULT_BLOCK_SEGMENTS, 0, lambda: malformed_frames()
+         + [frame_end_frame(size, 510 + number) for number, size in enumerate((4091, 4077, 4094, 160))]),
         ("small", DEFAULT_BLOCK_SEGMENTS, 0, lambda: text_frames(600, [300, 700])),
     ]
 
@@ -245,11 +400,21 @@ def write_lines(folder, name, lines):
         handle.write("\n".join(lines) + "\n")
 
 
+def check_candidates(name, number, data, candidates):
+    for position, slots in enumerate(candidates):
+        for offset, length in slots:
+            if 0 < offset <= position and length >= 3:
+                end = min(position + length, len(data))
+                if data[position:end] != data[position - offset:end - offset]:
+                    raise SystemExit(f"{name}: frame {number}: slot ({offset}, {length}) at {position} does not match")
+
+
 def run_case(name, block_segments, flags, frames):
     counters = Counters()
     beats = []
     starts = []
     for number, (data, candidates) in enumerate(frames):
+        check_candidates(name, number, data, candidates)
         starts.append(len(beats))
         frame_beats = parse_frame(data, candidates, block_segments, counters)
         if decode(frame_beats, data, block_segments) != data:

@@ -4,7 +4,7 @@
 
 module bhujia_lzp_tb;
 
-  localparam int MAX_BYTES = 1 << 16;
+  localparam int MAX_BYTES = 1 << 17;
   localparam int MAX_FRAMES = 256;
   localparam int MAX_BEATS = 1 << 16;
   localparam int SEGMENT_BYTES = 4096;
@@ -855,6 +855,57 @@ module bhujia_lzp_tb;
     note($sformatf("IDCODE %s reads %08h", label, out[31:0]));
   endtask
 
+  // Shift a data register in two parts with a stay in Pause-DR between them,
+  // and leave through Exit2-DR to Update-DR when update_from_pause is set
+  task automatic tap_dr_paused(input int length, input int first, input bit update_from_pause,
+                               input logic [63:0] data_in, output logic [63:0] data_out);
+    logic [63:0] part;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift(first, data_in, part);
+    data_out = part;
+    tap_move(1'b0);
+    repeat (3)
+      tap_move(1'b0);
+    tap_move(1'b1);
+    if (update_from_pause) begin
+      tap_move(1'b1);
+      tap_move(1'b0);
+      return;
+    end
+    tap_move(1'b0);
+    tap_shift(length - first, data_in >> first, part);
+    data_out |= part << first;
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // Load an instruction in two parts with a stay in Pause-IR between them
+  task automatic tap_ir_paused(input logic [3:0] code, input int first, input bit update_from_pause,
+                               output logic [3:0] captured);
+    logic [63:0] part;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift(first, {60'h0, code}, part);
+    captured = part[3:0];
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    if (update_from_pause) begin
+      tap_move(1'b1);
+      tap_move(1'b0);
+      return;
+    end
+    tap_move(1'b0);
+    tap_shift(4 - first, {60'h0, code} >> first, part);
+    captured |= part[3:0] << first;
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
   // Resets
 
   task automatic reset_all();
@@ -1160,6 +1211,7 @@ module bhujia_lzp_tb;
     logic [31:0] data;
     bit error;
     logic [11:0] unmapped [5] = '{12'h028, 12'h02C, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] unaligned [3] = '{12'h005, 12'h006, 12'h013};
     logic [11:0] read_only [8] = '{REG_ID, REG_STATUS, REG_BYTES, REG_SEQUENCES, REG_FRAMES, REG_BAD_SLOTS,
                                    REG_CLIPPED, REG_CYCLES};
 
@@ -1203,6 +1255,13 @@ module bhujia_lzp_tb;
         fail($sformatf("read of unmapped %03h gives %08h pslverr %0d", address, data, error));
       apb_expect_write(address, 32'h1, 4'hF, 1'b1, "unmapped");
     end
+    foreach (unaligned[i]) begin
+      logic [11:0] address = unaligned[i];
+      apb_read(address, data, error);
+      if (!error || data !== 32'h0)
+        fail($sformatf("read of unaligned %03h gives %08h pslverr %0d", address, data, error));
+      apb_expect_write(address, 32'd9, 4'hF, 1'b1, "unaligned");
+    end
     foreach (read_only[i]) begin
       logic [11:0] address = read_only[i];
       apb_expect_write(address, 32'h0000_0021, 4'hF, 1'b1, "read-only");
@@ -1224,10 +1283,39 @@ module bhujia_lzp_tb;
       fail($sformatf("STATUS reads %08h at the end, expected idle only", data));
   endtask
 
-  task automatic run_tap_bist();
+  // Macros in the order of the BIST mask, with the read bit that a fault sticks
+  string bist_macros [12] = '{"dut.u_input.u_hist0.u_macro", "dut.u_input.u_hist1.u_macro",
+                              "dut.u_input.u_hist2.u_macro", "dut.u_input.u_hist3.u_macro",
+                              "dut.u_input.u_cand0.u_macro", "dut.u_input.u_cand1.u_macro",
+                              "dut.u_parse.u_repeat.u_state.u_macro", "dut.u_price.u_lit_hist.u_macro",
+                              "dut.u_price.u_code_hist.u_macro", "dut.u_price.u_lit_price.u_macro",
+                              "dut.u_trace.u_bp0.u_macro", "dut.u_trace.u_bp1.u_macro"};
+  int unsigned bist_bits [12] = '{0, 45, 90, 127, 13, 63, 37, 31, 50, 9, 38, 20};
+
+  // Start BIST on the masked macros and check the fail flags once it is done
+  task automatic bist_run(input logic [11:0] mask, input logic [11:0] expected, input string label);
     logic [63:0] out;
     logic [13:0] status;
-    int polls;
+    int polls = 0;
+    tap_instruction(IR_BIST_CTRL);
+    tap_dr(13, {51'h0, mask, 1'b1}, out);
+    tap_instruction(IR_BIST_STATUS);
+    do begin
+      tap_dr(14, 64'h0, out);
+      status = out[13:0];
+      if ($isunknown(status))
+        fail("BIST_STATUS is unknown");
+      if (++polls > 2000)
+        fail($sformatf("BIST %s not done after 2000 polls", label));
+    end while (!status[0] && !failed);
+    if (status[13:1] !== {expected, |expected})
+      fail($sformatf("BIST %s: status %04h, expected fails %03h", label, status, expected));
+    note($sformatf("BIST %s, mask %03h: done after %0d polls, status %04h", label, mask, polls, status));
+  endtask
+
+  task automatic run_tap_bist();
+    logic [63:0] out;
+    logic [3:0] captured;
     logic [3:0] bypass_codes [2] = '{IR_BYPASS, 4'b0101};
 
     // IDCODE, BYPASS and an unused code
@@ -1245,27 +1333,42 @@ module bhujia_lzp_tb;
     end
     note("BYPASS checked");
 
-    // BIST over all twelve macros
+    // Pause-DR, Exit2-DR and Pause-IR
+    tap_instruction(IR_IDCODE);
+    tap_dr_paused(32, 11, 1'b0, 64'h0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE through Pause-DR reads %08h, expected %08h", out[31:0], IDCODE_VALUE));
+    tap_ir_paused(IR_BIST_CTRL, 1, 1'b0, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("IR through Pause-IR captured %04b, expected 0001", captured));
+    tap_dr_paused(13, 13, 1'b1, {51'h0, 12'hA5C, 1'b0}, out);
+    tap_dr_paused(13, 6, 1'b0, {51'h0, 12'h3C6, 1'b0}, out);
+    if (out[12:0] !== {12'hA5C, 1'b0})
+      fail($sformatf("BIST_CTRL updated from Exit2-DR reads %04h, expected %04h", out[12:0], {12'hA5C, 1'b0}));
+    tap_dr(13, 64'h0, out);
+    if (out[12:0] !== {12'h3C6, 1'b0})
+      fail($sformatf("BIST_CTRL shifted across Pause-DR reads %04h, expected %04h", out[12:0], {12'h3C6, 1'b0}));
+    tap_ir_paused(IR_IDCODE, 4, 1'b1, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("IR updated from Exit2-IR captured %04b, expected 0001", captured));
+    tap_expect_idcode("loaded through Exit2-IR");
+    note("pause states checked");
+
+    // BIST over all twelve macros, clean
     tap_instruction(IR_BIST_STATUS);
     tap_dr(14, 64'h0, out);
     if (out[0] !== 1'b0)
       fail($sformatf("BIST_STATUS reads %04h before BIST ran", out[13:0]));
-    tap_instruction(IR_BIST_CTRL);
-    tap_dr(13, {51'h0, 12'hFFF, 1'b1}, out);
-    note("BIST started");
-    tap_instruction(IR_BIST_STATUS);
-    polls = 0;
-    do begin
-      tap_dr(14, 64'h0, out);
-      status = out[13:0];
-      if ($isunknown(status))
-        fail("BIST_STATUS is unknown");
-      if (++polls > 2000)
-        fail("BIST not done after 2000 polls");
-    end while (!status[0]);
-    note($sformatf("BIST done after %0d polls, status %04h", polls, status));
-    if (status[1] || status[13:2] != 0)
-      fail($sformatf("BIST reports a fail: status %04h", status));
+    bist_run(12'hFFF, 12'h000, "clean");
+
+    // Stuck read bit in each macro in turn, then one outside the mask
+    foreach (bist_macros[i]) begin
+      lzp_fault_pkg::aim(bist_macros[i], bist_bits[i], 1'(i % 2));
+      bist_run(i >= 10 ? 12'hFFF : 12'h3FF, 12'(1 << i), bist_macros[i]);
+    end
+    lzp_fault_pkg::aim(bist_macros[9], bist_bits[9], 1'b1);
+    bist_run(12'h1FF, 12'h000, {bist_macros[9], " outside the mask"});
+    lzp_fault_pkg::aim("", 0, 1'b0);
 
     // Reset the core and parse
     core_reset_pulse();
@@ -1298,7 +1401,7 @@ module bhujia_lzp_tb;
       "frames4k":   run_case("frames4k", "frames4k_cycles_per_byte");
       "stalls":     run_stalls();
       "edges":      begin byte_empty_tail = 1'b1; run_case("edges", ""); end
-      "history":    run_case("history", "");
+      "history":    begin byte_random_width = 1'b1; run_case("history", ""); end
       "repeats":    run_case("repeats", "");
       "malformed":  run_malformed();
       "reset_core": run_reset_core();

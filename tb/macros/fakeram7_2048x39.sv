@@ -10,6 +10,10 @@ module fakeram7_2048x39 (
 );
 
   logic [38:0] memory [2048];
+  string path;
+
+  initial
+    path = $sformatf("%m");
 
   // write a whole word
   always_ff @(posedge clk) begin
@@ -21,7 +25,7 @@ module fakeram7_2048x39 (
   // load the output register on a read only
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
-      rd_out <= memory[addr_in];
+      rd_out <= 39'(lzp_fault_pkg::read_word(path, 128'(memory[addr_in])));
     end
   end
 

@@ -10,6 +10,10 @@ module fakeram_256x128 (
 );
 
   logic [127:0] memory [256];
+  string path;
+
+  initial
+    path = $sformatf("%m");
 
   // write a whole word
   always_ff @(posedge clk) begin
@@ -21,7 +25,7 @@ module fakeram_256x128 (
   // load the output register on a read only
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
-      rd_out <= memory[addr_in];
+      rd_out <= 128'(lzp_fault_pkg::read_word(path, 128'(memory[addr_in])));
     end
   end
 

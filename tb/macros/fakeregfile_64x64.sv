@@ -13,6 +13,10 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] memory [64];
+  string path;
+
+  initial
+    path = $sformatf("%m");
 
   // write the masked bits
   always_ff @(posedge wclk) begin
@@ -24,7 +28,7 @@ module fakeregfile_64x64 (
   // read the word as it was before this edge
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= 64'(lzp_fault_pkg::read_word(path, 128'(memory[raddr_in])));
     end
   end
 

@@ -1,0 +1,49 @@
+// Macro fault injection
+
+package lzp_fault_pkg;
+
+  // No fault while the target is empty
+  string target = "";
+  int unsigned stuck_bit = 0;
+  logic stuck_value = 1'b0;
+  bit chosen [string];
+
+  // Aim the fault at one instance, or at none with an empty target
+  function automatic void aim(string name, int unsigned bit_index, logic value);
+    target = name;
+    stuck_bit = bit_index;
+    stuck_value = value;
+    chosen.delete();
+  endfunction
+
+  // Drop escapes and the blanks after escaped names, so that a flat netlist's
+  // instance path compares equal to the hierarchical one.
+  function automatic string plain(string path);
+    string result = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ")
+        result = {result, path.substr(i, i)};
+    return result;
+  endfunction
+
+  function automatic bit selects(string path);
+    string whole;
+    string wanted;
+    if (target == "")
+      return 1'b0;
+    if (!chosen.exists(path)) begin
+      whole = plain(path);
+      wanted = {".", plain(target)};
+      chosen[path] = whole.len() >= wanted.len() && whole.substr(whole.len() - wanted.len(), whole.len() - 1) == wanted;
+    end
+    return chosen[path];
+  endfunction
+
+  // Read data as the macro at path returns it
+  function automatic logic [127:0] read_word(string path, logic [127:0] word);
+    if (selects(path))
+      word[stuck_bit] = stuck_value;
+    return word;
+  endfunction
+
+endpackage
