@@ -133,7 +133,7 @@ module lzp_price (
           job_frame[1] <= walk_block_frame;
         end
       end
-      assert (!(walk_block_done && job_valid[1] && !job_finish))
+      assert ($isunknown(rst_n) || !(walk_block_done && job_valid[1] && !job_finish))
         else $error("price job queue overflow");
     end
   end

@@ -208,7 +208,7 @@ module lzp_trace (
       if (walk_finish) begin
         walk_active <= 1'b0;
       end
-      assert (!(seg_done && wait_valid && !walk_start))
+      assert ($isunknown(rst_n) || !(seg_done && wait_valid && !walk_start))
         else $error("segment finished while another waits for its walk");
     end
   end
