@@ -1,11 +1,15 @@
 # Bhujia-LZP sign-off
 
-include = "signoff/bhujia_lzp.limits.toml"
+include = ["signoff/bhujia_lzp.limits.toml", "flow/bumps.toml"]
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/bhujia_lzp.v"
-def = "build/flow/place/placed.def"
+synth = "$build/synth/bhujia_lzp.v"
+def = "$build/final/bhujia_lzp.def"
+gds = "$build/final/bhujia_lzp.gds"
 
 # Modes
 [[mode]]
@@ -58,27 +62,27 @@ load_ff = 10.0
 # Macros
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
+model = ["tb/lzp_fault_pkg.sv", "tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
+model = ["tb/lzp_fault_pkg.sv", "tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
+model = ["tb/lzp_fault_pkg.sv", "tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.sv"]
+model = ["tb/lzp_fault_pkg.sv", "tb/macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.sv"]
+model = ["tb/lzp_fault_pkg.sv", "tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["tb/macros/fakeram7_2048x39.sv"]
+model = ["tb/lzp_fault_pkg.sv", "tb/macros/fakeram7_2048x39.sv"]
 
 # Scan
 [[inserted]]
@@ -142,3 +146,14 @@ reason = "BIST mask held on tck until the start toggle has been taken on clk"
 scheme = "qualified"
 from = ["u_mbist.fail"]
 reason = "BIST fail flags are static once done, and tck reads them only after the synchronized done"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_*_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk flops to pclk flops, inserted when the chains are stitched"
+
+[[allow]]
+what = "constant_output"
+names = ["m_seq_tkeep"]
+reason = "every sequence beat carries eight valid bytes, so tkeep is all ones by the interface description"
