@@ -332,8 +332,9 @@ Each reset is asserted asynchronously and released synchronously by a
 non-scan synchronizer in its own domain. Its output is the domain's
 reset-released flag and the synchronous reset of the domain's scan flops. The
 ready and valid outputs of a domain are ANDed with its flag, so they fall as
-soon as the reset is asserted. ``test_mode`` forces every flag high and takes
-the scan flops' reset straight from the reset port.
+soon as the reset is asserted. ``test_mode`` forces every flag high. The
+scan flops take their reset from the synchronizer in every mode, so in scan
+test a reset reaches them two clock cycles after its port is asserted.
 
 What a reset of one domain does to the others is given in the interface
 description (Resets). After ``rst_n`` the core uses ``BLOCK_SEGMENTS = 32``

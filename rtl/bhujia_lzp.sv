@@ -143,11 +143,12 @@ module bhujia_lzp #(
     .q     (pclk_reset_sync)
   );
 
-  // Take the reset ports straight to the logic in test mode and keep the outputs enabled.
+  // Keep the outputs enabled in test mode. The logic takes its reset from the
+  // synchronizer in every mode, so that no raw reset reaches a scan flop.
   assign clk_released = clk_reset_sync || test_mode;
-  assign core_rst_n = test_mode ? rst_n : clk_reset_sync;
+  assign core_rst_n = clk_reset_sync;
   assign pclk_released = pclk_reset_sync || test_mode;
-  assign apb_rst_n = test_mode ? presetn : pclk_reset_sync;
+  assign apb_rst_n = pclk_reset_sync;
 
   // Reset the TAP straight from trst_n, as IEEE 1149.1 asks, so that TMS is obeyed from the first tck edge after release.
   assign tap_rst_n = trst_n;
@@ -341,6 +342,7 @@ module bhujia_lzp #(
     .pclk               (pclk),
     .presetn            (apb_rst_n),
     .crossing_rst_n     (pclk_reset_sync),
+    .core_crossing_rst_n (clk_reset_sync),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),

@@ -4,6 +4,7 @@ module lzp_apb (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        crossing_rst_n,
+  input  logic        core_crossing_rst_n,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -247,12 +248,12 @@ module lzp_apb (
 
   assign snap_pending = snap_req ^ snap_ack;
 
-  // Reset the request synchronizers and their echoes on clk with pclk, taken
-  // asynchronously from its synchronizer, to keep a reset of either side alone
-  // from showing a request that was never made.
+  // Reset the request synchronizers and their echoes on clk with the core's own
+  // reset. A reset of either side alone then shows at most one extra transfer,
+  // which carries the current CTRL or a fresh snapshot.
   lzp_sync u_cfg_sync (
     .clk   (clk),
-    .rst_n (crossing_rst_n),
+    .rst_n (core_crossing_rst_n),
     .d     (cfg_req),
     .q     (cfg_level)
   );
@@ -261,14 +262,14 @@ module lzp_apb (
     .STAGES (1)
   ) u_cfg_seen (
     .clk   (clk),
-    .rst_n (crossing_rst_n),
+    .rst_n (core_crossing_rst_n),
     .d     (cfg_take ? cfg_level : cfg_seen),
     .q     (cfg_seen)
   );
 
   lzp_sync u_snap_sync (
     .clk   (clk),
-    .rst_n (crossing_rst_n),
+    .rst_n (core_crossing_rst_n),
     .d     (snap_req),
     .q     (snap_level)
   );
@@ -277,7 +278,7 @@ module lzp_apb (
     .STAGES (1)
   ) u_snap_seen (
     .clk   (clk),
-    .rst_n (crossing_rst_n),
+    .rst_n (core_crossing_rst_n),
     .d     (snap_level),
     .q     (snap_seen)
   );
