@@ -95,20 +95,12 @@ reason = "scan flops, chains and lockup latches are inserted after placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
+reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain, in every mode"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-modes = ["func", "bist"]
-reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n, so that TMS is obeyed from the first tck edge after release; its release is bounded to one tck period in the constraints"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn", "trst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset inactive during scan"
+reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n, so that TMS is obeyed from the first tck edge after release; its release is bounded to one tck period in the constraints, and it also clears the BIST start synchronizer on clk"
 
 # Synchronizers
 [[crossing]]
@@ -118,8 +110,13 @@ reason = "configuration and snapshot request toggles from pclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.cfg_seen", "u_apb.snap_seen"]
+from = ["u_apb.u_cfg_seen.stage", "u_apb.u_snap_seen.stage"]
 reason = "acknowledge toggles from clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_wanted", "u_parse.idle"]
+reason = "request for CTRL after a core reset, and the parser's idle level for STATUS"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -136,6 +133,11 @@ reason = "BIST done from clk"
 scheme = "qualified"
 from = ["u_apb.transfer_q"]
 reason = "configuration held on pclk until the request toggle has been taken on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.bytes_snapshot", "u_apb.sequences_snapshot", "u_apb.frames_snapshot", "u_apb.bad_slots_snapshot", "u_apb.clipped_snapshot", "u_apb.cycles_snapshot"]
+reason = "counter snapshots are loaded on clk only while a snapshot request is pending, and pclk reads them only after the acknowledge has come back through its synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -17,7 +17,9 @@ package lzp_fault_pkg;
   endfunction
 
   // Drop escapes and the blanks after escaped names, so that a flat netlist's
-  // instance path compares equal to the hierarchical one.
+  // instance path compares equal to the hierarchical one. The target is matched
+  // as a suffix without its leading dot, because a netlist flattener may prefix
+  // the flattened name (u_u_input.u_hist0.u_macro).
   function automatic string plain(string path);
     string result = "";
     for (int i = 0; i < path.len(); i++)
@@ -33,7 +35,7 @@ package lzp_fault_pkg;
       return 1'b0;
     if (!chosen.exists(path)) begin
       whole = plain(path);
-      wanted = {".", plain(target)};
+      wanted = plain(target);
       chosen[path] = whole.len() >= wanted.len() && whole.substr(whole.len() - wanted.len(), whole.len() - 1) == wanted;
     end
     return chosen[path];
