@@ -550,7 +550,7 @@ module lzp_trace (
     end else if (out_load) begin
       m_seq_tvalid_q <= out_count != 2'd0;
       m_seq_tdata <= out_data[out_rd];
-      m_seq_tlast <= out_last[out_rd];
+      m_seq_tlast <= out_count != 2'd0 && out_last[out_rd];
     end
   end
 
