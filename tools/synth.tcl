@@ -34,7 +34,8 @@ set_design_rules -same_polarity
 read_rtl -top bhujia_lzp {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# Write the inner stages beside the netlist to guide the equivalence check
+synthesize -stages $report_dir/stages
 report_results
 report_results > $report_dir/synth_results.txt
 report_cell_usage -flat > $report_dir/synth_cells.txt
