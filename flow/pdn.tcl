@@ -25,6 +25,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Reach the macro pins on M4 from the straps above them
+# Strap the repeat-state file densely
+# This register file draws more than twice the power per area of any other memory, and the
+# core pitch leaves only two M5 straps of each net across its 8.4 um width. Straps at a fifth of
+# that pitch join every M4 pin rail in several places and carry the current up to M6.
+define_pdn_grid -name register_file -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo 1.08
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.84
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}
+
+# Reach the other macro pins on M4 from the straps above them
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
