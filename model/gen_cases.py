@@ -315,18 +315,23 @@ def frame_end_landing_frame():
     return frame(buffer, {1900: [(900, 100)], 1950: [(900, 80)]})
 
 
+def code_two_block(buffer, rng, overrides):
+    """Alternate two offsets, so that the first block sends code 2 far more often than code 1."""
+    cursor = 600
+    for _ in range(38):
+        cursor = place(buffer, rng, cursor, [(300, 8), (0, 3), (500, 8), (0, 3)], overrides)
+    for index in range(cursor, 4096):
+        overrides.setdefault(index, [])
+    return cursor
+
+
 def repeat_trim_frame():
     """Repeat codes whose ranges are trimmed against each other, after a block that favours code 2."""
     rng = random.Random(403)
     buffer = bytearray(text(rng, 8200))
     overrides = {}
 
-    # Alternate two offsets, so that the first block sends code 2 far more often than code 1
-    cursor = 600
-    for _ in range(38):
-        cursor = place(buffer, rng, cursor, [(300, 8), (0, 3), (500, 8), (0, 3)], overrides)
-    for index in range(cursor, 4096):
-        overrides.setdefault(index, [])
+    code_two_block(buffer, rng, overrides)
 
     # Code 1 reaching past code 2 after three literals, on bytes that the first block never sent
     seen = set(buffer[:4096])
@@ -363,6 +368,70 @@ def repeat_trim_frame():
     return frame(buffer, overrides)
 
 
+def lane_frame():
+    """Arcs whose window compare carries or whose lanes overlap, in a block after one that favours code 2."""
+    rng = random.Random(405)
+    buffer = bytearray(text(rng, 4096)) + bytearray(rng.randrange(256) for _ in range(4096))
+    overrides = {index: [] for index in range(4096, 8192)}
+    spare = code_two_block(buffer, rng, overrides) + 16
+
+    # Take short copies and landing sources from the end of the first block
+    def near_copy(position, count):
+        nonlocal spare
+        start = spare
+        spare += count + 2
+        buffer[start:start + count] = buffer[position:position + count]
+        while buffer[start + count] == buffer[position + count]:
+            buffer[start + count] = rng.randrange(256)
+        return position - start
+
+    # Pin the path to a position with a long candidate from it, cutting the match that ends there
+    def pin(position, ending):
+        nonlocal spare
+        start = spare
+        spare += 42
+        while buffer[start] == buffer[position - ending]:
+            buffer[start] = rng.randrange(256)
+        copy(buffer, position, position - start, 40)
+        differ(buffer, position + 40, [position - start], rng)
+        overrides[position] = [(position - start, 40)]
+        return position + 40
+
+    # Issue slot 1 up to lengths 30 to 32 on the second lane, beside a short slot 0
+    # The low byte of the arc cost carries at about one site in five, and the sites stay early in the segment
+    # so that the upper cost bits are small.
+    cursor = 4099
+    for site in range(30):
+        length = 30 + site % 3
+        offset = 3000 + 97 * site
+        copy(buffer, cursor, offset, length)
+        near = near_copy(cursor, 5)
+        landing = pin(cursor + length, offset)
+        overrides[cursor] = [(near, 5), (offset, length)]
+        cursor = landing + 3
+
+    # Reach past code 2 (offset 60) with code 1 (offset 40) after three literals, pinned at the end of code 2
+    # Refill the bytes before each site, because the landing copies above may hold runs of one byte.
+    for reach in (8, 12):
+        buffer[cursor:cursor + 90] = bytes(rng.randrange(256) for _ in range(90))
+        cursor += 90
+        site = cursor + 22
+        pattern = bytes(rng.randrange(256) for _ in range(reach))
+        buffer[site - 60:site - 60 + reach] = pattern
+        buffer[site - 40:site - 40 + reach] = pattern
+        while buffer[site - 60 + reach] == buffer[site - 40 + reach]:
+            buffer[site - 60 + reach] = rng.randrange(256)
+        place(buffer, rng, cursor, [(60, 8), (0, 3), (40, 8), (0, 3)], overrides)
+        buffer[site:site + reach] = pattern
+        copy(buffer, site + reach, 40, 40)
+        differ(buffer, site + reach + 40, [40], rng)
+        overrides[site + reach] = [(40, 40)]
+        cursor = site + reach + 43
+
+    assert spare < 4096 and cursor < 8192
+    return frame(buffer, overrides)
+
+
 def text_frames(seed, sizes):
     return [frame(text(random.Random(seed + number), size)) for number, size in enumerate(sizes)]
 
@@ -379,7 +448,8 @@ def build_cases():
          + [landing_frame(gap, 310 + gap) for gap in (0, 1, 3, 9)] + [frame_end_landing_frame(), long_lengths_frame()]),
         ("history", DEFAULT_BLOCK_SEGMENTS, 0, lambda: [history_frame(HISTORY_SEED), long_run_frame()]),
         ("repeats", 1, 0, lambda: [repeats_frame(), frame(b"aaaa" + text(random.Random(402), 296)),
-                                   repeat_trim_frame()] + [power_offset_frame(delta) for delta in (-1, 0, 1)]),
+                                   repeat_trim_frame()] + [power_offset_frame(delta) for delta in (-1, 0, 1)]
+                                  + [lane_frame()]),
         ("malformed", DEFAULT_BLOCK_SEGMENTS, 0, lambda: malformed_frames()
          + [frame_end_frame(size, 510 + number) for number, size in enumerate((4091, 4077, 4094, 160))]),
         ("small", DEFAULT_BLOCK_SEGMENTS, 0, lambda: text_frames(600, [300, 700])),
