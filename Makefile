@@ -18,7 +18,17 @@ GLOBAL_DEF = $(BUILD)/place/global.def
 PLACED_DEF = $(BUILD)/place/placed.def
 FLOORPLAN_FILES = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/scan_rules.tcl \
                   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl
-PLACE_FILES = flow/config.mk
+PLACE_FILES = flow/config.mk flow/parasitics.tcl flow/scan_rules.tcl flow/scan_stitch.tcl
+CTS_FILES = flow/clock.mk flow/parasitics.tcl flow/cts_macros.tcl flow/cts_post.tcl flow/corner_report.tcl \
+            flow/modes.tcl
+ROUTE_FILES = flow/route.mk flow/parasitics.tcl flow/corner_report.tcl flow/grt_pre.tcl flow/grt_post.tcl \
+              flow/final_pre.tcl flow/final_post.tcl
+LOGS = $(BUILD)/logs/asap7/bhujia_lzp/base
+CTS_REPORT = $(BUILD)/cts/clock_tree.txt
+GRT_REPORT = $(BUILD)/route/global_route.txt
+ROUTED_DEF = $(BUILD)/route/routed.def
+FINAL_DEF = $(BUILD)/final/bhujia_lzp.def
+FINAL_GDS = $(BUILD)/final/bhujia_lzp.gds
 SDC_FILES = $(sort $(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl)) $(SDC)
 STAMPS = $(BUILD)/stamps
 
@@ -28,7 +38,7 @@ WRITE_DEF = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_HOME)/sc
 VIEWER = openroad
 CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF)
 
-.PHONY: all synth floorplan place ci-flow check clean FORCE
+.PHONY: all synth floorplan place cts grt route gds views check-clocks chains bist ci-flow check clean FORCE
 all: place
 
 # Refresh a stamp only when the digest of its inputs changes, so stages follow content and not file dates.
@@ -82,6 +92,131 @@ $(PLACED_DEF): $(STAMPS)/place $(FLOORPLAN_DEF)
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(WRITE_DEF) > $(@D)/write_def.log
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$@ IMAGE_FILE=$(@D)/placed.png $(VIEWER) -exit flow/image.tcl > $(@D)/image.log 2>&1
 	$(CHECK) $@
+	python3 scripts/scan_chains.py $@ doc/generated/chains.txt
+	python3 scripts/bist_map.py $@ doc/generated/bist.txt
+
+# Chain and BIST descriptions from the placed layout
+chains bist: $(PLACED_DEF)
+	python3 scripts/scan_chains.py $(PLACED_DEF) doc/generated/chains.txt
+	python3 scripts/bist_map.py $(PLACED_DEF) doc/generated/bist.txt
+
+# Clock tree
+cts: $(CTS_REPORT)
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call refresh_stamp,$(STAMPS)/place $(CTS_FILES))
+
+# After the tree, capture is repaired for setup and hold and shift for hold, each in a session of its own, then
+# functional mode again, and capture and shift are checked for what that last repair took from them.
+# The last functional repair may only upsize and buffer, because a free repair also downsizes and swaps Vt where
+# the functional paths have slack, and so undid the capture repair (capture setup from +24.6 to -135.9 ps).
+KEEP_MODES = -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_vt_swap
+CTS_STAGES = 4_cts 4_2_capture 4_3_shift 4_4_func
+
+$(CTS_REPORT): $(STAMPS)/cts $(PLACED_DEF)
+	@mkdir -p $(@D)
+	$(call timed,$(ORFS) do-cts > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; false; },clock tree)
+	$(call timed,$(call mode_run,4_2_capture,capture,both,4_1_cts.odb,4_2_capture.odb),capture repair)
+	$(call timed,$(call mode_run,4_3_shift,shift,hold,4_2_capture.odb,4_3_shift.odb),shift hold repair)
+	$(call timed,$(call mode_run,4_4_func,func,both,4_3_shift.odb,4_4_func.odb,,,$(KEEP_MODES)),functional repair)
+	$(call timed,$(call mode_run,4_5_capture,capture,none,4_4_func.odb,,4_2_capture,both) && \
+	  $(call mode_run,4_5_shift,shift,none,4_4_func.odb,,4_3_shift,hold) && \
+	  $(call mode_run,4_5_bist,bist,none,4_4_func.odb),mode check)
+	cp $(RESULTS)/4_4_func.odb $(RESULTS)/4_cts.odb
+	cp $(RESULTS)/4_4_func.sdc $(RESULTS)/4_cts.sdc
+	cat $(REPORTS)/clock_tree.txt $(foreach stage,$(CTS_STAGES),$(REPORTS)/$(stage)_corners.txt) > $@
+	@cat $(REPORTS)/4_4_func_corners.txt
+
+# Repair or check one mode in a session of its own: stage, mode, repair (setup, hold, both or none), input and
+# output database, for a check the stage whose figures it must keep and the side that stage repaired, and options
+# of the repair
+define mode_run
+{ MODE_STAGE=$(1) MODE_NAME=$(2) MODE_REPAIR=$(3) MODE_INPUT=$(4) MODE_OUTPUT=$(5) MODE_BASELINE=$(6) MODE_SIDES=$(7) \
+  MODE_REPAIR_ARGS='$(8)' $(ORFS) run RUN_SCRIPT=flow/modes.tcl RUN_LOG_NAME_STEM=$(1) > $(@D)/$(1).log 2>&1; \
+  mode_status=$$?; grep -E '^(Mode|pass |fail )' $(@D)/$(1).log; \
+  [ $$mode_status -eq 0 ] || { tail -20 $(@D)/$(1).log; false; }; }
+endef
+
+# Global route, with repair and antenna repair
+grt: $(GRT_REPORT)
+
+$(STAMPS)/grt: $(STAMPS)/cts FORCE
+	$(call refresh_stamp,$(STAMPS)/cts $(ROUTE_FILES))
+
+$(GRT_REPORT): $(STAMPS)/grt $(CTS_REPORT)
+	@mkdir -p $(@D)
+	$(call timed,$(ORFS) do-5_1_grt > $(@D)/grt.log 2>&1 || { tail -30 $(@D)/grt.log; false; },global route)
+	{ cat $(REPORTS)/5_1_grt_corners.txt; grep -E 'GRT-9010|GRT-9011' $(LOGS)/5_1_grt.log | tail -2; } > $@
+	@cat $@
+
+# Detailed route and filler cells
+route: $(ROUTED_DEF)
+
+# Detailed routing starts only from a global route without overflow, unless ROUTE_ANYWAY=1.
+$(ROUTED_DEF): $(GRT_REPORT)
+	@mkdir -p $(@D)
+	@if grep -q 'exceed the adjusted capacity' $(GRT_REPORT) && [ "$(ROUTE_ANYWAY)" != 1 ]; then \
+	  echo "Global route overflows; detailed routing not started"; false; fi
+	$(call timed,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/route.log 2>&1 || \
+	  { tail -30 $(@D)/route.log; false; },detailed route)
+	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$@ $(WRITE_DEF) > $(@D)/write_def.log
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$@ IMAGE_FILE=$(@D)/routed.png $(VIEWER) -exit flow/image.tcl > $(@D)/image.log 2>&1
+	@grep -E 'DRT-0199|violations|Total wire length' $(LOGS)/5_2_route.log | tail -4
+
+# Final report, GDS and DEF
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTED_DEF)
+	@mkdir -p $(@D)
+	$(call timed,$(ORFS) do-finish do-gds > $(@D)/final.log 2>&1 || { tail -30 $(@D)/final.log; false; },final)
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $@
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(@D)/final.png $(VIEWER) -exit flow/image.tcl > $(@D)/image.log 2>&1
+	@cat $(REPORTS)/6_final_corners.txt
+
+# Hand-off views of the final layout
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bhujia_lzp_$(corner).lib)
+
+views: $(VIEW_LIBS)
+
+$(VIEW_LIBS) &: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/*.spef $(VIEWS)/*.lib
+	cp $(FINAL_GDS) $(VIEWS)/bhujia_lzp.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/bhujia_lzp.v
+	$(call timed,VIEW_DIR=$(abspath $(VIEWS)) $(ORFS) run RUN_SCRIPT=flow/view_constraints.tcl \
+	  RUN_LOG_NAME_STEM=7_views > $(VIEWS)/views.log 2>&1 || \
+	  { tail -20 $(VIEWS)/views.log; false; },constraints and abstract)
+	@grep '^Views' $(VIEWS)/views.log
+	@for corner in $(VIEW_CORNERS); do \
+	  start=$$(date +%s); \
+	  VIEW_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$$corner $(ORFS) run RUN_SCRIPT=flow/view_corner.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	  grep '^Views' $(VIEWS)/views_$$corner.log; \
+	  echo "$$corner views took $$(( $$(date +%s) - start )) s"; \
+	done
+	rm $(VIEWS)/model.sdc
+
+# Insertion delay and skew of the core clock at each corner, on the extracted final layout
+# The check builds nothing, so that a changed flow file cannot start a new layout under it. A missing layout or
+# SPEF fails it.
+CLOCK_CHECK_LAYOUT = $(RESULTS)/6_final.odb
+MAX_INSERTION = 350
+MAX_SKEW = 80
+
+check-clocks:
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_LAYOUT=$(CLOCK_CHECK_LAYOUT) CHECK_SPEF=$(VIEWS)/bhujia_lzp_$$corner.spef \
+	    CHECK_SDC=$(SDC) CHECK_MAX_INSERTION=$(MAX_INSERTION) CHECK_MAX_SKEW=$(MAX_SKEW) \
+	    $(ORFS) run RUN_SCRIPT=scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > $(VIEWS)/check_clocks_$$corner.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  grep -E '^(Clock|  earliest|pass |fail |Error)' $(VIEWS)/check_clocks_$$corner.log; \
+	done; \
+	echo "Clock check: $$failed of $(words $(VIEW_CORNERS)) corners failed"; [ $$failed -eq 0 ]
 
 # Checked flow through global placement
 ci-flow: $(GLOBAL_DEF)
@@ -100,3 +235,103 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Layout checks, equivalence, early sign-off and the CI test
+GLOBAL_NETLIST = $(BUILD)/place/global.v
+EQUIV_BUDGET = 900
+SIGNOFF_CORES = 8
+EARLY_OUT = build/signoff/early
+SIGNOFF_CI_OUT = build/signoff/ci
+TEST_STEPS = model signoff ci-flow equiv early vt xcheck
+
+.PHONY: flow-check equiv early test $(addprefix test-,$(TEST_STEPS))
+
+# The checked flow fails on unconstrained endpoints, empty constraint searches, illegal macros and open supplies.
+ci-flow: flow-check
+
+flow-check: $(GLOBAL_DEF)
+	$(ORFS) run RUN_SCRIPT=flow/checks.tcl > $(BUILD)/place/checks.log 2>&1; status=$$?; \
+	grep -E '^(pass|fail|Layout checks)' $(BUILD)/place/checks.log || tail -20 $(BUILD)/place/checks.log; exit $$status
+
+$(GLOBAL_NETLIST): $(GLOBAL_DEF)
+	ODB_FILE=$(RESULTS)/3_3_place_gp.odb NETLIST_FILE=$@ $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) \
+	  flow/write_netlist.tcl > $(@D)/write_netlist.log
+
+# Equivalence of the globally placed netlist with the RTL, in functional mode
+equiv: $(GLOBAL_NETLIST)
+	$(EQUIV_CMD) --netlist $(GLOBAL_NETLIST) --stages $(dir $(NETLIST))stages --work $(BUILD)/equiv \
+	  --hold scan_en=0 --remove-port scan_out --remove-port scan_bnd_out \
+	  --threads $(NUM_CORES) --budget $(EQUIV_BUDGET) $(RTL)
+
+early: $(GLOBAL_DEF)
+	signoff run signoff/bhujia_lzp.toml -j $(SIGNOFF_CORES) --early $(GLOBAL_DEF) --out $(EARLY_OUT)
+
+# Run every step, time it, and count the misses
+test:
+	@passed=0; failed=0; misses=""; begin=$$(date +%s); \
+	for step in $(TEST_STEPS); do \
+	  echo "test: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory test-$$step; then passed=$$((passed + 1)); verdict=passed; \
+	  else failed=$$((failed + 1)); misses="$$misses $$step"; verdict=FAILED; fi; \
+	  echo "test: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "test: misses:$${misses:- none}, $$(( $$(date +%s) - begin )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+test-model:
+	python3 -m unittest discover -s model
+
+test-signoff:
+	signoff run signoff/bhujia_lzp.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
+
+test-ci-flow: ci-flow
+
+test-equiv: equiv
+
+test-early: early
+
+test-vt:
+	python3 scripts/check_vt.py $(GLOBAL_DEF)
+
+test-xcheck: xcheck
+
+# Scan shift and memory BIST on the routed netlist, unknown control outputs in the RTL
+GATE_NETLIST = $(RESULTS)/6_final.v
+GATE_WORK = build/gls
+GATE_CHECKS = scan-sim bist-sim xcheck
+
+.PHONY: gate-checks $(GATE_CHECKS)
+
+scan-sim:
+	python3 tests/scan_shift/run.py --netlist $(GATE_NETLIST) --chains doc/generated/chains.txt \
+	  --work $(GATE_WORK)/scan --simulator "$(SIM_GATE)"
+
+bist-sim:
+	python3 tests/bist_gate/run.py --netlist $(GATE_NETLIST) --bist doc/generated/bist.txt \
+	  --work $(GATE_WORK)/bist --simulator "$(SIM_GATE)"
+
+xcheck:
+	python3 tests/xcheck/run.py --work $(GATE_WORK)/xcheck --simulator "$(SIM)"
+
+gate-checks:
+	@misses=""; for check in $(GATE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || misses="$$misses $$check"; \
+	done; \
+	if [ -n "$$misses" ]; then echo "gate-checks: FAIL ($$misses )"; false; else echo "gate-checks: PASS"; fi
+
+# Clean rebuild of the whole layout, the whole sign-off and the project's own checks
+# Detailed routing is started over a global route whose few overflows all have free tracks; the router's own
+# check and sign-off's routing check then judge the result.
+SIGNOFF_OUT = build/signoff/bhujia_lzp
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory gds views ROUTE_ANYWAY=1
+	@misses=""; \
+	signoff run signoff/bhujia_lzp.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || misses="$$misses signoff"; \
+	for check in check check-clocks gate-checks; do \
+	  $(MAKE) --no-print-directory $$check || misses="$$misses $$check"; \
+	done; \
+	python3 scripts/check_vt.py $(FINAL_DEF) || misses="$$misses vt"; \
+	if [ -n "$$misses" ]; then echo "signoff: FAIL ($$misses )"; false; else echo "signoff: all passed"; fi

@@ -3,7 +3,8 @@
 source [file dirname [info script]]/scan_rules.tcl
 
 # Return the scan flops that a port reaches through the fewest cells
-# Inputs are followed forward to D pins and outputs backward from the driver.
+# Inputs are followed forward to D pins and outputs backward from the driver. The search goes eight cells deep, as
+# the floorplan check does, because placement's rebuffering left seven cells between s_cand_ready and its flop.
 proc port_flops { bterm } {
   set net [$bterm getNet]
   if { $net == "NULL" } {
@@ -11,7 +12,7 @@ proc port_flops { bterm } {
   }
   set front [list $net]
   set seen [dict create [$net getName] 1]
-  for { set depth 0 } { $depth < 6 && [llength $front] } { incr depth } {
+  for { set depth 0 } { $depth < 8 && [llength $front] } { incr depth } {
     set flops {}
     set next {}
     foreach net $front {
@@ -77,6 +78,37 @@ proc sort_by { insts axis order } {
   set keyed [lsort -integer -index 1 -$order $keyed]
   set keyed [lsort -integer -index 0 -$order $keyed]
   return [lmap item $keyed { lindex $item 2 }]
+}
+
+proc distance { first second } {
+  lassign [location $first] first_x first_y
+  lassign [location $second] second_x second_y
+  return [expr { abs($first_x - $second_x) + abs($first_y - $second_y) }]
+}
+
+# Put a group of pclk flops into a clk order where it adds the least wire
+# The group never goes first or last, so that every chain begins and ends on a clk flop. A pclk flop at either end
+# puts a crossing between clk and pclk at the scan port, where the shift budgets count from clk.
+proc embed_group { order group } {
+  if { [llength $group] == 0 || [llength $order] < 2 } {
+    return [concat $order $group]
+  }
+  set best {}
+  set best_cost -1
+  foreach candidate [list $group [lreverse $group]] {
+    set first [lindex $candidate 0]
+    set last [lindex $candidate end]
+    for { set index 1 } { $index < [llength $order] } { incr index } {
+      set previous [lindex $order [expr { $index - 1 }]]
+      set next [lindex $order $index]
+      set cost [expr { [distance $previous $first] + [distance $last $next] - [distance $previous $next] }]
+      if { $best_cost < 0 || $cost < $best_cost } {
+        set best_cost $cost
+        set best [concat [lrange $order 0 [expr { $index - 1 }]] $candidate [lrange $order $index end]]
+      }
+    }
+  }
+  return $best
 }
 
 # Return a net on an iterm, creating one if the pin is open
@@ -271,7 +303,7 @@ if { [llength $unflopped] } {
 }
 
 # Order the boundary chain
-# It runs down the west column and up the east one on clk, then over the APB flops on pclk.
+# It runs down the west column and up the east one on clk, and takes the APB flops on pclk on the way.
 set die [$block getDieArea]
 set middle [expr { ([$die xMin] + [$die xMax]) / 2 }]
 set west {}
@@ -286,7 +318,8 @@ foreach flop [dict values $boundary] {
     lappend east $flop
   }
 }
-set boundary_order [concat [sort_by $west y decreasing] [sort_by $east y increasing] [sort_by $slow x decreasing]]
+set boundary_order [embed_group [concat [sort_by $west y decreasing] [sort_by $east y increasing]] \
+  [sort_by $slow x decreasing]]
 set latches [stitch_chain $block scan_boundary scan_bnd_in scan_bnd_out $boundary_order $clocks $lockup_master $report]
 puts $report "Chain boundary: [llength $boundary_order] flops, $latches lockup latches"
 set total_latches $latches
@@ -303,7 +336,7 @@ set base [expr { [llength $internal] / $chain_count }]
 set extra [expr { [llength $internal] % $chain_count }]
 set start 0
 
-# Order each strip down its west half and up its east half, pclk flops last
+# Order each strip down its west half and up its east half, with its pclk flops inside
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set size [expr { $base + ($chain < $extra ? 1 : 0) }]
   set strip [lrange $internal $start [expr { $start + $size - 1 }]]
@@ -320,12 +353,64 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       lappend fast_order $flop
     }
   }
-  set order [concat $fast_order $slow_order]
+  set order [embed_group $fast_order $slow_order]
   set latches [stitch_chain $block scan_chain_$chain "scan_in\[$chain\]" "scan_out\[$chain\]" $order \
     $clocks $lockup_master $report]
   incr total_latches $latches
   puts $report "Chain $chain: [llength $order] flops ([llength $slow_order] on pclk), $latches lockup latches"
 }
+
+# Give every port a buffer of its own and keep it
+# The stitch wires the scan ports after placement has buffered the others, and sign-off wants a cell at every port
+# that switches. The repairs after the tree took the buffers off 13 stream inputs once, so port buffers are marked
+# to be left alone. The clocks get the root of their tree, and the scan enable that of its own tree.
+set port_master [$db findMaster BUFx4_ASAP7_75t_R]
+set core [$block getCoreArea]
+set port_buffers 0
+set kept_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$bterm getName] in {clk pclk tck scan_en} } {
+    continue
+  }
+  set input [expr { [$bterm getIoType] == "INPUT" }]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if { $input ? [$iterm isInputSignal] : [$iterm isOutputSignal] } {
+      lappend cells [[$iterm getInst] getMaster]
+    }
+  }
+  if { [llength $cells] == 0 || (!$input && [regexp {^TIE} [[lindex $cells 0] getName]]) } {
+    continue
+  }
+  if { [llength $cells] == 1 && [llength [$net getITerms]] == 1 && [regexp {^BUF} [[lindex $cells 0] getName]] } {
+    [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
+    incr kept_buffers
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) }]
+  set label [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$label]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block port_${label}_buffered]
+  if { $input } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $buffer setDoNotTouch 1
+  incr port_buffers
+}
+puts $report "Port buffers: $port_buffers added, $kept_buffers kept"
 
 # Rebuild the scan enable tree
 # Placement buffered the enable with mixed buffers and inverter pairs, so those are taken out first.
@@ -350,4 +435,5 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-puts "Scan stitch: [llength $scan_flops] flops in [expr { $chain_count + 1 }] chains, $total_latches lockup latches, $buffers enable buffers"
+puts "Scan stitch: [llength $scan_flops] flops in [expr { $chain_count + 1 }] chains, $total_latches lockup latches,\
+  $buffers enable buffers, $port_buffers port buffers added and $kept_buffers kept"

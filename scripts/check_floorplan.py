@@ -22,6 +22,10 @@ lockup latch of chain 4 out of its input net:
   sed 's/ ( scan_chain_4_lockup_0 D )//' build/flow/place/placed.def > build/flow/place/cut.def
 It then prints "FAIL chains: scan_in[4] to scan_out[4] ends at None" and
 names the flops left on no chain.
+
+Every chain must begin and end on a clk flop, since the scan ports are timed
+against clk. The DEF of a layout stitched with the pclk flops last fails with
+"FAIL chain ends: scan_in[6] to scan_out[6] ends on ... (flop, pclk)".
 """
 
 import argparse
@@ -44,6 +48,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DLL|DHL|ICG|fake|TIE)")
 FUNCTIONAL_PORT = re.compile(r"^(s_byte_|s_cand_|m_seq_|apb_)")
 SCAN_CLOCKS = ("clk", "pclk")
+CHAIN_END_CLOCK = "clk"
 BOUNDARY_CHAIN = ("scan_bnd_in", "scan_bnd_out")
 PIN_EDGES = [
     (r"^s_byte_", "west"),
@@ -472,6 +477,11 @@ def check_chains(design, lef_pins, report):
                               f"{element['name']} ({element['clock']}) {'through' if latch else 'without'} a latch")
             previous = element
             latch = None
+        for end, element in (("begins", chain["elements"][:1]), ("ends", chain["elements"][-1:])):
+            for cell in element:
+                if cell["kind"] != "flop" or cell["clock"] != CHAIN_END_CLOCK:
+                    report.failed("chain ends", f"{label} {end} on {cell['name']} ({cell['kind']}, "
+                                  f"{cell['clock']}), not on a {CHAIN_END_CLOCK} flop")
 
     missing = scan_flops - set(placed)
     if missing:

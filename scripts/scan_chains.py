@@ -41,7 +41,7 @@ def describe(chains, source):
         latches = [plain(element["name"]) for element in chain["elements"] if element["kind"] == "lockup"]
         clocks = []
         for element in flops:
-            if element["clock"] not in clocks:
+            if not clocks or element["clock"] != clocks[-1]:
                 clocks.append(element["clock"])
         name = "boundary" if index == len(chains) - 1 else str(index)
         rows.append((name, chain["start"], chain["end"], str(len(flops)), " then ".join(clocks),

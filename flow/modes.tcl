@@ -1,0 +1,104 @@
+# Repair and check by mode
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] corner_report.tcl]
+
+set stage $::env(MODE_STAGE)
+set mode $::env(MODE_NAME)
+set repair $::env(MODE_REPAIR)
+
+# Load the layout with the constraints of one mode
+# Each mode gets a session of its own, because a second SDC read on top of the first keeps the first one's exceptions.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(MODE_INPUT)
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] sdc $mode.sdc]
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+estimate_parasitics -placement
+
+# Return the worst and total slack in ps of each corner and side
+proc mode_slack { } {
+  set figures {}
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      dict set figures [$scene name] $side [list [expr { 1e12 * [sta::worst_slack_scene $scene $side] }] \
+        [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene $side] }]]
+    }
+  }
+  return $figures
+}
+
+proc print_slack { label figures } {
+  dict for {corner sides} $figures {
+    lassign [dict get $sides max] setup_worst setup_total
+    lassign [dict get $sides min] hold_worst hold_total
+    puts [format "Mode %s, %s at %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+      $::mode $label $corner $setup_worst $setup_total $hold_worst $hold_total]
+  }
+}
+
+set before [mode_slack]
+print_slack before $before
+
+# Repair the checks that this mode adds, then legalize
+if { $repair != "none" } {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set options $::env(MODE_REPAIR_ARGS)
+  switch $repair {
+    setup { repair_timing_helper -setup {*}$options }
+    hold { repair_timing_helper -hold {*}$options }
+    both { repair_timing_helper {*}$options }
+  }
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
+set after [mode_slack]
+print_slack after $after
+corner_report $stage
+
+# Record the figures for the later check
+set stream [open $::env(REPORTS_DIR)/${stage}_slack.txt w]
+dict for {corner sides} $after {
+  foreach side {max min} {
+    puts $stream "$corner $side [dict get $sides $side]"
+  }
+}
+close $stream
+
+if { $repair != "none" } {
+  write_db $::env(RESULTS_DIR)/$::env(MODE_OUTPUT)
+  write_sdc -no_timestamp [file rootname $::env(RESULTS_DIR)/$::env(MODE_OUTPUT)].sdc
+}
+
+# Compare with the figures right after this mode's own repair
+# A repaired side may lose slack while it still meets, but not fall below zero or further below it.
+if { [info exists ::env(MODE_BASELINE)] && $::env(MODE_BASELINE) != "" } {
+  set sides [dict get {setup {max} hold {min} both {max min}} $::env(MODE_SIDES)]
+  set stream [open $::env(REPORTS_DIR)/$::env(MODE_BASELINE)_slack.txt]
+  set worse 0
+  foreach line [split [string trim [read $stream]] "\n"] {
+    lassign $line corner side worst total
+    if { $side ni $sides } {
+      continue
+    }
+    set now [lindex [dict get $after $corner $side] 0]
+    set name [dict get {max setup min hold} $side]
+    if { $now < 0 && $now < $worst - 0.5 } {
+      puts [format "fail  mode %s %s at %s: WNS %.1f ps, %.1f ps after its own repair" $mode $name $corner $now $worst]
+      incr worse
+    } else {
+      puts [format "pass  mode %s %s at %s: WNS %.1f ps, %.1f ps after its own repair" $mode $name $corner $now $worst]
+    }
+  }
+  close $stream
+  if { $worse } {
+    utl::error FLW 930 "Mode $mode got worse after the later repairs at $worse checks"
+  }
+}

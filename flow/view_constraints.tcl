@@ -1,0 +1,43 @@
+# Hand-off constraints and abstract
+
+source $::env(SCRIPTS_DIR)/util.tcl
+set views $::env(VIEW_DIR)
+
+# Load the final layout at the slow corner with its extracted wires
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/bhujia_lzp_slow.spef
+read_spef $views/bhujia_lzp_slow.spef
+
+# Write the functional constraints as they stand on the layout
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] sdc func.sdc]
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $views/bhujia_lzp.sdc
+
+# Copy them without the port drivers for the timing models
+# A driving cell written from this session names the slow library, and a model counts the driver into every
+# arc from the port, so the fast and typical models would carry slow input delays.
+set source [open $views/bhujia_lzp.sdc]
+set target [open $views/model.sdc w]
+set dropped 0
+foreach line [split [read $source] "\n"] {
+  if { [string match "set_driving_cell *" $line] } {
+    incr dropped
+    continue
+  }
+  puts $target $line
+}
+close $source
+close $target
+puts "Views: $dropped set_driving_cell lines left out of model.sdc"
+if { $dropped == 0 } {
+  utl::error FLW 940 "No set_driving_cell line found in the written constraints"
+}
+
+# Write the abstract
+write_abstract_lef -bloat_occupied_layers $views/bhujia_lzp.lef

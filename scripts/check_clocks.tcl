@@ -1,0 +1,102 @@
+# Core clock tree check
+
+set corner $::env(CHECK_CORNER)
+set clock_name [expr { [info exists ::env(CHECK_CLOCK)] ? $::env(CHECK_CLOCK) : "clk" }]
+set max_insertion [expr { [info exists ::env(CHECK_MAX_INSERTION)] ? $::env(CHECK_MAX_INSERTION) : 350 }]
+set max_skew [expr { [info exists ::env(CHECK_MAX_SKEW)] ? $::env(CHECK_MAX_SKEW) : 80 }]
+set layout $::env(CHECK_LAYOUT)
+set failures 0
+
+proc fail { text } {
+  puts "fail  $text"
+  incr ::failures
+}
+
+# Load one corner's libraries, the layout and its extracted wires
+puts "Clock check at $corner: $layout with $::env(CHECK_SPEF)"
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+if { [file extension $layout] == ".def" } {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $layout
+} else {
+  read_db $layout
+}
+read_spef $::env(CHECK_SPEF)
+set ::clock_tree_built 1
+source $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# Collect the clock arrival at every register of the core clock
+# Macros are clocked one buffer early on purpose and clock gates are part of the tree, so both are left out.
+# The arrival is taken midway between the early and late figure, which lie 5% either side of the plain delay.
+set block [ord::get_db_block]
+set arrivals {}
+set unclocked {}
+set macros 0
+foreach pin [all_registers -clock_pins] {
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if { ![llength $clocks] } {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  if { $clock_name ni $clocks } {
+    continue
+  }
+  set cell [$pin instance]
+  if { [[[$block findInst [get_full_name $cell]] getMaster] isBlock] } {
+    incr macros
+    continue
+  }
+  set gate 0
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if { [get_property $output is_clock] } {
+      set gate 1
+    }
+  }
+  if { $gate } {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if { $early == "" || $late == "" } {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  lappend arrivals [list [expr { ($early + $late) / 2.0 }] [get_full_name $pin]]
+}
+
+# Judge insertion and skew
+if { [llength $unclocked] } {
+  fail "[llength $unclocked] registers get no clock, such as [lindex $unclocked 0]"
+}
+if { [llength $arrivals] == 0 } {
+  fail "no register of $clock_name found"
+} else {
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set skew [expr { $latest - $earliest }]
+  puts [format "Clock %s at %s: %d registers (%d macros left out), insertion %.1f to %.1f ps, skew %.1f ps" \
+    $clock_name $corner [llength $arrivals] $macros $earliest $latest $skew]
+  puts "  earliest $earliest_pin, latest $latest_pin"
+  if { $latest > $max_insertion } {
+    fail [format "insertion at %s: %.1f ps, limit %s ps" $corner $latest $max_insertion]
+  } else {
+    puts [format "pass  insertion at %s: %.1f ps, limit %s ps" $corner $latest $max_insertion]
+  }
+  if { $skew > $max_skew } {
+    fail [format "skew at %s: %.1f ps, limit %s ps" $corner $skew $max_skew]
+  } else {
+    puts [format "pass  skew at %s: %.1f ps, limit %s ps" $corner $skew $max_skew]
+  }
+}
+
+if { $failures } {
+  utl::error FLW 950 "Clock check at $corner failed $failures times"
+}
+puts "Clock check at $corner passed"
