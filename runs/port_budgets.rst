@@ -41,7 +41,25 @@ registers in 209.4 to 262.8 ps (53.3 ps of skew), and at the fast corner in
 Sign-off
 --------
 
-SIGNOFF_LINES
+Only the slack and electrical groups were run on this layout, because the
+groups run before it had shown no change in the others::
+
+  PASS  electrical   25 of 25 items passed
+  PASS  slack        96 of 96 items passed
+  figures: period_ns=1.176 setup_slack_ns=0.053584 hold_slack_ns=0.010514
+
+=================  ============  ============  ============
+worst slack        slow (SS)     typical       fast (FF)
+=================  ============  ============  ============
+setup, func        +53.6 ps      +293.8 ps     +358.9 ps
+setup, capture     +53.6 ps      +382.7 ps     +549.5 ps
+hold, every mode   +33.8 ps      +21.9 ps      +10.5 ps
+=================  ============  ============  ============
+
+``make check-clocks`` passed at every corner: insertion 209.4 to 262.8 ps
+and 53.3 ps of skew at the slow corner, 162.7 to 205.4 ps and 42.7 ps at the
+typical corner, and 136.2 to 177.9 ps and 41.7 ps at the fast corner. The
+views are in ``build/run5/views``.
 
 What failed or went unchecked
 -----------------------------
@@ -50,3 +68,7 @@ What failed or went unchecked
   with ``ROUTE_ANYWAY=1``.
 * The budgets can still drift between global routing and the final layout.
   The margin that this leaves is the hold margin of the repair (15 ps).
+* The structure, crossings, clocks, sdc, constrained and exceptions groups
+  were not run on this layout. The last four have not reported on any layout
+  since the whole sign-off of run2. DRC, LVS, equivalence, gate-level
+  simulation and power were not run either.
