@@ -361,6 +361,10 @@ so every flop must capture the same value in every good parser.
   ``trst_n``, so its outputs into the core are constant.
 * The synchronizers, the TAP controller and its registers stay off the
   chains.
+* Every chain begins and ends on a ``clk`` flop. The ``pclk`` flops sit
+  inside chains, with a lockup latch at each change of clock. The ASAP7 scan
+  flop has only an inverted output, so each chain's inversion parity is
+  recorded in the chain description.
 * Memory BIST tests all twelve macros at once with March C- at 850 MHz,
   started and read through the TAP.
 
@@ -388,4 +392,8 @@ Pins: ``s_byte_*`` and ``s_cand_*`` on the west edge, ``m_seq_*`` on the east
 edge, APB, TAP, scan, test control, ``pclk``, ``tck`` and the resets on the
 north edge, ``clk`` at the southwest corner. Signals route on M1 to M7. The
 power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh fed
-from bumps at a 50 um pitch for each rail.
+from bumps at a 50 um pitch for each rail. VSS bumps lie at multiples of
+50 um from the block's lower-left corner and VDD bumps half a pitch away in
+both directions, each on the nearest M8 and M9 crossing of its own net. The
+repeat-state file, which draws about four times the current density of any
+other macro, has M5 straps at 1.08 um over it.
