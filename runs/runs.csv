@@ -1,6 +1,9 @@
 run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_pct,cells
+trial-1-placement,detailed placement,-157.9,-21866.0,,,,13428.1,54,105599
 first_route,detailed route,22.6,0.0,15.0,315,0,14419.9,54,106999
 m6_reserve,final,23.0,0.0,11.8,12,0,14416.3,54,106540
+signoff-1,final,23.0,0.0,12.6,6,0,10160.7,54,73650
+trial-2-placement,detailed placement,-69.7,-1259.4,,,,9294.5,52,
 mode_repair,final,39.7,0.0,12.0,6,0,10042.7,54,73033
 port_buffers,final,44.9,0.0,11.5,10,0,10043.4,54,72468
 ir-grid,final,53.1,0.0,12.0,6,0,10313.6,55,74154
