@@ -53,6 +53,11 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+[[timing.port]]
+name = ["scan_in*", "scan_bnd_in"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.235]
+
 # Drivers and loads
 [[timing.port]]
 name = ["*"]
