@@ -335,3 +335,9 @@ signoff:
 	done; \
 	python3 scripts/check_vt.py $(FINAL_DEF) || misses="$$misses vt"; \
 	if [ -n "$$misses" ]; then echo "signoff: FAIL ($$misses )"; false; else echo "signoff: all passed"; fi
+
+# The README's layout picture, from the final layout
+.PHONY: picture
+picture: $(FINAL_GDS)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/layout.png IMAGE_WIDTH=900 \
+	  $(VIEWER) -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1

@@ -8,7 +8,8 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef $platform/lef/fa
 read_def $::env(DEF_FILE)
 
 # Draw cells, macros and pins without the supply mesh
-save_image -width 2400 \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
