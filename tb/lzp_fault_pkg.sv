@@ -18,8 +18,8 @@ package lzp_fault_pkg;
 
   // Drop escapes and the blanks after escaped names, so that a flat netlist's
   // instance path compares equal to the hierarchical one. The target is matched
-  // as a suffix without its leading dot, because a netlist flattener may prefix
-  // the flattened name (u_u_input.u_hist0.u_macro).
+  // below the design's own instance and without its leading dot, because a
+  // netlist flattener may prefix the flattened name (u_u_input.u_hist0.u_macro).
   function automatic string plain(string path);
     string result = "";
     for (int i = 0; i < path.len(); i++)
@@ -36,6 +36,8 @@ package lzp_fault_pkg;
     if (!chosen.exists(path)) begin
       whole = plain(path);
       wanted = plain(target);
+      if (wanted.len() > 4 && wanted.substr(0, 3) == "dut.")
+        wanted = wanted.substr(4, wanted.len() - 1);
       chosen[path] = whole.len() >= wanted.len() && whole.substr(whole.len() - wanted.len(), whole.len() - 1) == wanted;
     end
     return chosen[path];
