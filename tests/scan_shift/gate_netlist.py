@@ -1,4 +1,4 @@
-"""Gate-level simulation helpers"""
+"""Gate-level netlist set-up shared by the simulations"""
 
 import os
 import re
