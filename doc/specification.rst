@@ -228,14 +228,18 @@ arc          schedule after the settle in cycle S
 ===========  =====================================================================
 literal      priced in S with the literal price read in S-1, applied in S+1
 candidates   offset values S+1, prices S+2, base cost S+3, lane S+4, window S+5
-repeats      probe addresses S+1, bank requests S+2, data S+3, compare S+4, lane
-             S+5, window S+6
+repeats      probe addresses and bank requests S+1, data S+2, data registered at
+             the banks and compared S+3, lengths S+4, lane S+5, window S+6
 ===========  =====================================================================
 
 Arcs are applied against their source with a lag of one to three positions
 behind the head, which the lane takes into its range and length prices.
 A scoreboard holds ``q + 3`` until every repeat arc of ``q`` has been applied,
-so a bank conflict costs cycles and never a wrong cost.
+so a bank conflict costs cycles and never a wrong cost. The repeat checker's
+job stage asks for its history words in its first cycle once the probe stage
+has none left to ask for or to land; a read repeated while the probe stage
+waits is harmless. Each bank's read data is registered beside the bank a
+cycle after the read, so the long wire to the rotators starts at a flop.
 
 Each candidate slot and each repeat code issues one arc over its range of
 lengths. The three repeat codes of a position are trimmed to disjoint lengths

@@ -344,7 +344,28 @@ module lzp_input (
   assign hist_word = written_word;
   assign probe_gnt = probe_req & ~hist_sel;
   assign hist_ce = probe_req | hist_sel;
-  assign probe_rdata = {hist_rdata[3], hist_rdata[2], hist_rdata[1], hist_rdata[0]};
+
+  // Register the probe data at the banks, a cycle after the read, so that the wire to the rotators starts at a flop.
+  logic [3:0]   probe_read_q;
+  logic [127:0] probe_q [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_read_q <= 4'd0;
+    end else begin
+      probe_read_q <= probe_gnt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (probe_read_q[b]) begin
+        probe_q[b] <= hist_rdata[b];
+      end
+    end
+  end
+
+  assign probe_rdata = {probe_q[3], probe_q[2], probe_q[1], probe_q[0]};
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin

@@ -87,6 +87,9 @@ module lzp_repeat (
   logic [2:0]           a_second;
   logic [15:1][15:0]    a_self;
   logic [2:0][15:0]     a_fill;
+  logic [2:0][1:0][9:0] a_word;
+  logic [2:0][1:0]      a_pend;
+  logic                 a_issue;
   logic                 a_move;
 
   // Probe stage
@@ -97,6 +100,7 @@ module lzp_repeat (
   logic [2:0][1:0][9:0] b_word;
   logic [2:0][1:0]      b_pend;
   logic [2:0][1:0]      b_fly;
+  logic [2:0][1:0]      b_land;
   logic [2:0][15:0]     b_equal;
   logic [4:0]           b_limit;
   logic [127:0]         b_bytes;
@@ -106,6 +110,10 @@ module lzp_repeat (
 
   logic [2:0][15:0]     b_equal_next;
   logic [2:0][1:0]      b_grant;
+  logic                 b_issue;
+  logic [2:0][1:0]      req_pend;
+  logic [2:0][1:0][9:0] req_word;
+  logic [2:0][1:0]      req_grant;
   logic [3:0][7:0]      bank_row;
   logic                 b_move;
 
@@ -138,6 +146,10 @@ module lzp_repeat (
       a_start[r] = a_hist - a_offset[r][13:0];
       a_span[r] = a_offset[r] >= 20'd16 ? 5'd16 : a_offset[r][4:0];
       a_second[r] = {1'b0, a_start[r][3:0]} + a_span[r] > 5'd16;
+      a_word[r][0] = a_start[r][13:4];
+      a_word[r][1] = a_start[r][13:4] + 10'd1;
+      a_pend[r][0] = a_use[r];
+      a_pend[r][1] = a_use[r] && a_second[r];
     end
   end
 
@@ -187,31 +199,39 @@ module lzp_repeat (
   end
 
   // Request one row per bank
+  // Words still pending in the probe stage ask first. Once it has none left to ask or to land, the job stage asks
+  // for its own words, which count only in the cycle it moves on; a read it repeats is harmless.
   // The first pending word of a bank picks the row, and every word on that row is served with it.
+  assign b_issue = b_pend != '0;
+  assign a_issue = a_valid && !b_issue && b_fly == '0;
+
   always_comb begin
+    req_pend = b_issue ? b_pend : (a_issue ? a_pend : '0);
+    req_word = b_issue ? b_word : a_word;
     probe_req = '0;
     bank_row = '0;
     for (int b = 3; b >= 0; b--) begin
       for (int r = 2; r >= 0; r--) begin
         for (int j = 1; j >= 0; j--) begin
-          if (b_valid && b_pend[r][j] && b_word[r][j][1:0] == 2'(b)) begin
+          if (req_pend[r][j] && req_word[r][j][1:0] == 2'(b)) begin
             probe_req[b] = 1'b1;
-            bank_row[b] = b_word[r][j][9:2];
+            bank_row[b] = req_word[r][j][9:2];
           end
         end
       end
     end
     for (int r = 0; r < 3; r++) begin
       for (int j = 0; j < 2; j++) begin
-        b_grant[r][j] = b_valid && b_pend[r][j] && probe_gnt[b_word[r][j][1:0]]
-          && bank_row[b_word[r][j][1:0]] == b_word[r][j][9:2];
+        req_grant[r][j] = req_pend[r][j] && probe_gnt[req_word[r][j][1:0]]
+          && bank_row[req_word[r][j][1:0]] == req_word[r][j][9:2];
       end
     end
+    b_grant = b_issue ? req_grant : '0;
   end
 
   assign probe_row = bank_row;
 
-  // Compare each probe word with the position's bytes as it arrives
+  // Compare each probe word with the position's bytes as it arrives, registered at the banks a cycle after its read
   // Byte k of a probe lies at byte low + k of the two words, and only bytes below the span come from the history.
   always_comb begin
     for (int r = 0; r < 3; r++) begin
@@ -221,41 +241,41 @@ module lzp_repeat (
       for (int k = 0; k < 16; k++) begin
         logic [4:0] index;
         index = {1'b0, b_low[r]} + 5'(k);
-        if (5'(k) < b_span[r] && b_fly[r][index[4]]) begin
+        if (5'(k) < b_span[r] && b_land[r][index[4]]) begin
           b_equal_next[r][k] = words[8 * index +: 8] == b_bytes[8 * k +: 8];
         end
       end
     end
   end
 
-  assign b_move = b_valid && b_pend == '0 && (!d_valid || d_move);
+  // The stage ends once every granted word has landed.
+  assign b_move = b_valid && b_pend == '0 && b_fly == '0 && (!d_valid || d_move);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       b_valid <= 1'b0;
       b_pend <= '0;
       b_fly <= '0;
+      b_land <= '0;
     end else if (a_move) begin
       b_valid <= 1'b1;
-      for (int r = 0; r < 3; r++) begin
-        b_pend[r][0] <= a_use[r];
-        b_pend[r][1] <= a_use[r] && a_second[r];
-      end
-      b_fly <= '0;
+      b_pend <= a_pend & ~req_grant;
+      b_fly <= req_grant;
+      b_land <= '0;
     end else begin
       if (b_move) begin
         b_valid <= 1'b0;
       end
       b_pend <= b_pend & ~b_grant;
       b_fly <= b_grant;
+      b_land <= b_fly;
     end
   end
 
   always_ff @(posedge clk) begin
     if (a_move) begin
       for (int r = 0; r < 3; r++) begin
-        b_word[r][0] <= a_start[r][13:4];
-        b_word[r][1] <= a_start[r][13:4] + 10'd1;
+        b_word[r] <= a_word[r];
         b_low[r] <= a_start[r][3:0];
         b_span[r] <= a_span[r];
       end
