@@ -18,7 +18,7 @@ GLOBAL_DEF = $(BUILD)/place/global.def
 PLACED_DEF = $(BUILD)/place/placed.def
 FLOORPLAN_FILES = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/scan_rules.tcl \
                   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl
-PLACE_FILES = flow/config.mk flow/parasitics.tcl flow/scan_rules.tcl flow/scan_stitch.tcl
+PLACE_FILES = flow/config.mk flow/parasitics.tcl flow/scan_rules.tcl flow/scan_stitch.tcl flow/place_constraints.tcl
 CTS_FILES = flow/clock.mk flow/parasitics.tcl flow/cts_macros.tcl flow/cts_post.tcl flow/corner_report.tcl \
             flow/modes.tcl
 ROUTE_FILES = flow/route.mk flow/parasitics.tcl flow/corner_report.tcl flow/grt_pre.tcl flow/grt_post.tcl \

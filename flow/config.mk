@@ -48,6 +48,8 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/place_constraints.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_constraints.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -179,9 +179,9 @@ proc gather_sinks { net parity } {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { ![regexp {^(BUF|INV)} $master] || [$inst isDoNotTouch] } {
+    if { ![regexp {^(BUF|INV|CKINV)} $master] || [$inst isDoNotTouch] } {
       if { $parity } {
-        utl::error FLW 912 "[$inst getName] takes the scan enable inverted"
+        utl::error FLW 912 "[$inst getName] ($master[expr { [$inst isDoNotTouch] ? ", kept" : "" }]) takes the scan enable inverted"
       }
       lappend leaves $iterm
       continue
@@ -189,7 +189,7 @@ proc gather_sinks { net parity } {
     set output [$inst findITerm Y]
     set inner [$output getNet]
     if { $inner != "NULL" } {
-      lappend leaves {*}[gather_sinks $inner [expr { $parity ^ [string match INV* $master] }]]
+      lappend leaves {*}[gather_sinks $inner [expr { $parity ^ [regexp {^(CK)?INV} $master] }]]
     }
     odb::dbInst_destroy $inst
     if { $inner != "NULL" && [llength [$inner getITerms]] == 0 && [llength [$inner getBTerms]] == 0 } {
