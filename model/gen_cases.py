@@ -307,6 +307,59 @@ def landing_frame(gap, seed):
     return frame(buffer, {position: [(1000, length)]})
 
 
+def counted_end_frame():
+    """A block whose last bytes come in by a short jump faster than they are counted, then a block priced by them."""
+    rng = random.Random(312)
+    rare = 0xA7
+    common = [value for value in range(256) if value != rare]
+    near = [1, 4, 8, 99, 100, 4095, 4096]
+    buffer = bytearray()
+
+    def literals(count, offsets):
+        start = len(buffer)
+        buffer.extend(rng.choice(common) for _ in range(count))
+        for position in range(start, start + count):
+            differ(buffer, position, offsets, rng)
+            while buffer[position] == rare:
+                buffer[position] = rng.choice(common)
+
+    # First block: a 100-byte period, then eight rare bytes at its end
+    literals(100, near)
+    buffer += bytes(3960)
+    copy(buffer, 100, 100, 3960)
+    literals(28, near)
+    buffer += bytes([rare]) * 8
+
+    # Second block: copies of the first from 4096 back, so that its only rare bytes are its last eight
+    # The first jump leaves the candidate buffer time to fill before the second, which lands on the block end
+    # with the rare bytes among the last ones still to count.
+    literals(100, near)
+    buffer += bytes(3696)
+    copy(buffer, 4196, 4096, 3696)
+    literals(150, near)
+    buffer += bytes(150)
+    copy(buffer, 8042, 4096, 150)
+    overrides = {index: [] for index in range(8192)}
+    overrides[100] = [(100, 3960)]
+    overrides[4196] = [(4096, 3696)]
+    overrides[8042] = [(4096, 150)]
+
+    # Third block: a 3-byte match that loses to its literals by less than three eighths of a bit,
+    # so that the rare byte priced without its counts turns it round
+    literals(40, near)
+    literals(238, [])
+    site = len(buffer) - 8
+    pattern = bytes([rare, 0x95, 0xE0])
+    buffer[site - 230:site - 227] = pattern
+    buffer[site:site + 3] = pattern
+    differ(buffer, site + 3, [230], rng)
+    overrides[site] = [(230, 3)]
+    literals(20, [])
+    for index in range(8192, len(buffer)):
+        overrides.setdefault(index, [])
+    return frame(buffer, overrides)
+
+
 def frame_end_landing_frame():
     """A long candidate that lands on the frame end."""
     rng = random.Random(306)
@@ -445,7 +498,7 @@ def build_cases():
         ("stalls", 1, THROTTLE, lambda: text_frames(30, [100, 5000, 9000])),
         ("edges", 1, 0, lambda: text_frames(100, [1, 2, 3, 15, 16, 17, 4095, 4096, 4097, 8197])
          + [segment_end_frame(), restart_frame(), dense_frame()] + offset_at_position_frames()
-         + [landing_frame(gap, 310 + gap) for gap in (0, 1, 3, 9)] + [frame_end_landing_frame(), long_lengths_frame()]),
+         + [landing_frame(gap, 310 + gap) for gap in (0, 1, 3, 9)] + [frame_end_landing_frame(), long_lengths_frame(), counted_end_frame()]),
         ("history", DEFAULT_BLOCK_SEGMENTS, 0, lambda: [history_frame(HISTORY_SEED), long_run_frame()]),
         ("repeats", 1, 0, lambda: [repeats_frame(), frame(b"aaaa" + text(random.Random(402), 296)),
                                    repeat_trim_frame()] + [power_offset_frame(delta) for delta in (-1, 0, 1)]
