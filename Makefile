@@ -341,3 +341,11 @@ signoff:
 picture: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/layout.png IMAGE_WIDTH=900 \
 	  $(VIEWER) -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1
+
+# A run record's placement picture, from the detailed placement, reduced to 16 colours
+PLACE_PICTURE = runs/trial-3-placement.png
+.PHONY: place-picture
+place-picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(BUILD)/place/picture.png IMAGE_WIDTH=1400 \
+	  $(VIEWER) -exit flow/image.tcl > $(BUILD)/place/picture.log 2>&1
+	convert $(BUILD)/place/picture.png -colors 16 -define png:compression-level=9 $(PLACE_PICTURE)
