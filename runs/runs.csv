@@ -11,3 +11,4 @@ port_budgets,final,46.3,0.0,11.0,15,0,10109.9,54,72716
 signoff-2,final,53.6,0.0,10.5,15,0,10109.9,54,72716
 trial-3-placement,detailed placement,-43.5,-247.9,,,,9559.1,52,
 signoff-3,final,81.3,0.0,11.3,3,0,10423.2,54,75019
+signoff-4,final,81.3,0.0,11.3,3,0,10423.2,54,75019
