@@ -9,6 +9,7 @@ port_buffers,final,44.9,0.0,11.5,10,0,10043.4,54,72468
 ir-grid,final,53.1,0.0,12.0,6,0,10313.6,55,74154
 port_budgets,final,46.3,0.0,11.0,15,0,10109.9,54,72716
 signoff-2,final,53.6,0.0,10.5,15,0,10109.9,54,72716
+trial-3-register-only,detailed placement,-11.9,-31.3,,,,,52,
 trial-3-placement,detailed placement,-43.5,-247.9,,,,9559.1,52,
 signoff-3,final,81.3,0.0,11.3,3,0,10423.2,54,75019
 signoff-4,final,81.3,0.0,11.3,3,0,10423.2,54,75019

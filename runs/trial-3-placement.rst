@@ -10,7 +10,10 @@ data is now registered beside the banks a cycle after the read (RTL commit
 A register alone added a cycle to every repeat arc. The arcs then landed in
 S+7, which left no cycle for bank conflicts before the scoreboard stalls, and
 the sustained workload slowed from 3.27 to 4.12 cycles per byte, above the
-4.0 bound. The job stage therefore asks for its history words in its first
+4.0 bound, so that variant was dropped. Its placement read -11.9 ps (TNS
+-31.3 ps) in a timing session that read the functional constraints again,
+which showed that the register alone would meet the bound. The job stage
+therefore asks for its history words in its first
 cycle, once the probe stage has nothing left to ask for or to land. The arcs
 land in S+6 again, and the workload runs at 3.28 cycles per byte (3.10 on
 back-to-back 4 KiB frames).

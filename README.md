@@ -106,7 +106,8 @@ Other weaknesses, not mended:
 You need the tools that `tools/README.rst` lists (synthesis, place and route,
 simulation and equivalence), OpenROAD-flow-scripts with its ASAP7 platform at
 `$FLOW_HOME`, OpenROAD, Verilator, Python 3, and the machine's `signoff`
-command, which is the project's sign-off.
+command, which is the project's sign-off. `make place-picture` also needs
+ImageMagick's `convert`.
 
 | command | what it does |
 |---|---|
