@@ -341,6 +341,7 @@ module bhujia_lzp #(
   lzp_apb u_apb (
     .pclk               (pclk),
     .presetn            (apb_rst_n),
+    .test_intest        (test_intest),
     .crossing_rst_n     (pclk_reset_sync),
     .core_crossing_rst_n (clk_reset_sync),
     .apb_paddr          (apb_paddr),

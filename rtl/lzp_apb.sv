@@ -3,6 +3,7 @@
 module lzp_apb (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        test_intest,
   input  logic        crossing_rst_n,
   input  logic        core_crossing_rst_n,
   input  logic [11:0] apb_paddr,
@@ -96,22 +97,23 @@ module lzp_apb (
   logic [31:0] clipped_snapshot;
   logic [31:0] cycles_snapshot;
 
-  // capture the APB inputs
+  // Capture the APB inputs, or ones in internal test like every input boundary flop, so that the
+  // unload never depends on the bus outside.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       psel_q <= 1'b0;
       penable_q <= 1'b0;
     end else begin
-      psel_q <= apb_psel;
-      penable_q <= apb_penable;
+      psel_q <= test_intest || apb_psel;
+      penable_q <= test_intest || apb_penable;
     end
   end
 
   always_ff @(posedge pclk) begin
-    paddr_q <= apb_paddr;
-    pwrite_q <= apb_pwrite;
-    pwdata_q <= apb_pwdata;
-    pstrb_q <= apb_pstrb;
+    paddr_q <= test_intest ? '1 : apb_paddr;
+    pwrite_q <= test_intest || apb_pwrite;
+    pwdata_q <= test_intest ? '1 : apb_pwdata;
+    pstrb_q <= test_intest ? '1 : apb_pstrb;
   end
 
   // Start a transfer on its setup phase, or on an access phase whose setup fell in the reset release.
