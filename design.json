@@ -45,7 +45,7 @@
       "tb/macros/fakeregfile_64x64.sv",
       "tb/bhujia_lzp_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -204,7 +204,9 @@ appear.
 Resets
 ------
 
-Each reset is asserted asynchronously and released on its own clock.
+Each reset is asserted asynchronously. ``rst_n`` and ``presetn`` are
+released on their own clocks through two-flop synchronizers, and ``trst_n``
+resets the TAP directly.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +229,35 @@ Each reset is asserted asynchronously and released on its own clock.
 
 No port accepts a transfer while the logic behind it is in reset. In the
 first cycle after a reset ends, a port may accept a transfer.
+
+A falling edge of ``rst_n`` or ``presetn`` clears its synchronizer at once,
+and a falling edge of ``trst_n`` clears the TAP at once, with no clock
+running. The synchronizer output stays low up to the second rising edge of
+its clock after the release, and the logic behind it is reset at every rising
+edge while it is low, so a later pulse of any length resets the domain once
+the clock runs. A reset that is low from power-up has no falling edge, and in
+a four-state simulation only a rising edge of its clock during the assertion
+clears the synchronizer or the TAP. Each reset must therefore be held low for
+at least this long:
+
+=============  ===============================  ====================================================
+reset          shortest assertion               logic out of reset
+=============  ===============================  ====================================================
+``rst_n``      across one rising edge of        after the second rising edge of ``clk`` that follows
+               ``clk``                          the release
+``presetn``    across one rising edge of        after the second rising edge of ``pclk`` that follows
+               ``pclk``                         the release
+``trst_n``     across one rising edge of        at the release, and TMS is obeyed from the next
+               ``tck``                          rising edge of ``tck``
+=============  ===============================  ====================================================
+
+At power-up, also hold ``rst_n`` low until ``presetn`` has been low across
+two rising edges of ``pclk``. The first edge clears the APB reset
+synchronizer and the second resets the configuration and snapshot request
+flops, which the core samples once it leaves reset. Released earlier, the core
+takes an unknown request. In a four-state simulation STATUS bit 0 then stays
+unknown until the next assertion of ``rst_n``, and in silicon the core may
+apply a random ``BLOCK_SEGMENTS`` until the APB side sends CTRL again.
+
+Hold ``tap_tms`` high while ``trst_n`` is released, so that the TAP stays in
+Test-Logic-Reset whatever the release time.

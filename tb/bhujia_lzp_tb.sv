@@ -11,81 +11,13 @@ module bhujia_lzp_tb;
   localparam int STALL_LIMIT = 20000;
   localparam real WATCHDOG_NS = 3.0e6;
 
-  // Register map
-  localparam logic [11:0] REG_ID = 12'h000;
-  localparam logic [11:0] REG_CTRL = 12'h004;
-  localparam logic [11:0] REG_STATUS = 12'h008;
-  localparam logic [11:0] REG_SNAPSHOT = 12'h00C;
-  localparam logic [11:0] REG_BYTES = 12'h010;
-  localparam logic [11:0] REG_SEQUENCES = 12'h014;
-  localparam logic [11:0] REG_FRAMES = 12'h018;
-  localparam logic [11:0] REG_BAD_SLOTS = 12'h01C;
-  localparam logic [11:0] REG_CLIPPED = 12'h020;
-  localparam logic [11:0] REG_CYCLES = 12'h024;
-  localparam logic [31:0] ID_VALUE = 32'h4C5A_0100;
+  `include "lzp_drivers.svh"
 
-  // TAP instructions
-  localparam logic [3:0] IR_IDCODE = 4'b0001;
-  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
-  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
-  localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h04C5_A001;
-
-  // Clocks and resets
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic trst_n = 1'b0;
+  // Clock control
   real clk_period = 1.176;
   bit clk_run = 1'b1;
 
-  // Ports
-  logic [63:0] s_byte_tdata = '0;
-  logic [7:0] s_byte_tkeep = '0;
-  logic s_byte_tlast = 1'b0;
-  logic s_byte_tvalid = 1'b0;
-  logic s_byte_tready;
-  logic [127:0] s_cand_data = '0;
-  logic s_cand_valid = 1'b0;
-  logic s_cand_ready;
-  logic [63:0] m_seq_tdata;
-  logic [7:0] m_seq_tkeep;
-  logic m_seq_tlast;
-  logic m_seq_tvalid;
-  logic m_seq_tready = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [31:0] apb_pwdata = '0;
-  logic [3:0] apb_pstrb = '0;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic tap_tms = 1'b1;
-  logic tap_tdi = 1'b0;
-  logic tap_tdo;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
-  logic scan_bnd_in = 1'b0;
-  logic scan_bnd_out;
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic test_intest = 1'b0;
-
-  bhujia_lzp dut (
-    .clk, .rst_n, .pclk, .presetn, .tck, .trst_n,
-    .s_byte_tdata, .s_byte_tkeep, .s_byte_tlast, .s_byte_tvalid, .s_byte_tready,
-    .s_cand_data, .s_cand_valid, .s_cand_ready,
-    .m_seq_tdata, .m_seq_tkeep, .m_seq_tlast, .m_seq_tvalid, .m_seq_tready,
-    .apb_paddr, .apb_psel, .apb_penable, .apb_pwrite, .apb_pwdata, .apb_pstrb,
-    .apb_prdata, .apb_pready, .apb_pslverr,
-    .tap_tms, .tap_tdi, .tap_tdo,
-    .scan_in, .scan_out, .scan_bnd_in, .scan_bnd_out, .scan_en,
-    .test_mode, .test_intest
-  );
+  bhujia_lzp dut (.*);
 
   // Run state
   string test_name = "";
@@ -671,44 +603,7 @@ module bhujia_lzp_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // APB master
-
-  // Setup and access phases are driven at the falling edge of pclk
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            input logic [3:0] strobe, output logic [31:0] rdata, output bit error);
-    @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write ? wdata : 32'hDEAD_BEEF;
-    apb_pstrb = write ? strobe : 4'h0;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    if (apb_pready !== 1'b0)
-      fail($sformatf("APB %s %03h: pready high in the wait state", write ? "write" : "read", address));
-    @(negedge pclk);
-    if (apb_pready !== 1'b1)
-      fail($sformatf("APB %s %03h: pready %b after one wait state", write ? "write" : "read", address, apb_pready));
-    rdata = apb_prdata;
-    error = apb_pslverr;
-    if ($isunknown(error) || (!write && $isunknown(rdata)))
-      fail($sformatf("APB %s %03h: unknown prdata or pslverr", write ? "write" : "read", address));
-    @(posedge pclk);
-    #1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-  endtask
-
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
-    apb_access(1'b0, address, 32'h0, 4'h0, data, error);
-  endtask
-
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output bit error);
-    logic [31:0] unused;
-    apb_access(1'b1, address, data, strobe, unused, error);
-  endtask
+  // APB checks
 
   task automatic apb_expect_read(input logic [11:0] address, input logic [31:0] expected, input string label);
     logic [31:0] data;
@@ -786,66 +681,6 @@ module bhujia_lzp_tb;
   always @(tap_tdo)
     if (judge_tck && trst_n && $realtime != tck_fall_time)
       fail("tap_tdo changed away from a falling edge of tck");
-
-  // TMS and TDI change at the falling edge, TDO is sampled at the rising edge
-  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
-    @(negedge tck);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tck);
-    tdo = tap_tdo;
-  endtask
-
-  task automatic tap_move(input bit tms);
-    bit unused;
-    tap_step(tms, 1'b0, unused);
-  endtask
-
-  task automatic tap_shift(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    bit tdo;
-    data_out = '0;
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], tdo);
-      if ($isunknown(tdo))
-        fail("tap_tdo is unknown while shifting");
-      data_out[i] = tdo;
-    end
-  endtask
-
-  // From Run-Test/Idle back to Run-Test/Idle
-  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
-    logic [63:0] out;
-    tap_move(1'b1);
-    tap_move(1'b1);
-    tap_move(1'b0);
-    tap_move(1'b0);
-    tap_shift(4, {60'h0, code}, out);
-    captured = out[3:0];
-    tap_move(1'b1);
-    tap_move(1'b0);
-  endtask
-
-  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    tap_move(1'b1);
-    tap_move(1'b0);
-    tap_move(1'b0);
-    tap_shift(length, data_in, data_out);
-    tap_move(1'b1);
-    tap_move(1'b0);
-  endtask
-
-  task automatic tap_reset_by_tms();
-    repeat (5)
-      tap_move(1'b1);
-    tap_move(1'b0);
-  endtask
-
-  task automatic tap_instruction(input logic [3:0] code);
-    logic [3:0] captured;
-    tap_ir(code, captured);
-    if (captured !== 4'b0001)
-      fail($sformatf("IR captured %04b, expected 0001", captured));
-  endtask
 
   task automatic tap_expect_idcode(string label);
     logic [63:0] out;

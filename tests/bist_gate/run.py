@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scan_shift"))
 
 import gate_netlist  # noqa: E402
-from gate_netlist import say  # noqa: E402
+from gate_netlist import REPOSITORY, say  # noqa: E402
 
 
 def parse_arguments():
@@ -39,7 +39,8 @@ def run(arguments, sources, label, plusargs, expected):
     work = os.path.abspath(arguments.work)
     testbench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "bist_gate_tb.sv")
     say(f"{label}: expecting fail bits {expected:03x}")
-    status, lines = gate_netlist.simulate(arguments.simulator, "bist_gate_tb", [testbench] + sources,
+    include = "+incdir+" + os.path.join(REPOSITORY, "tb")
+    status, lines = gate_netlist.simulate(arguments.simulator, "bist_gate_tb", [include, testbench] + sources,
                                           plusargs + [f"+expected={expected:03x}"],
                                           os.path.join(work, f"{label}.log"), arguments.timeout)
     results = [line for line in lines if line.startswith("result:")]

@@ -9,56 +9,43 @@ module xcheck_tb;
   localparam int TAIL_CYCLES = 1000;
   localparam int OUTPUT_LIMIT = 20000;
 
-  // Clocks
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic tck = 1'b0;
+  `include "lzp_drivers.svh"
 
-  always #0.588 clk = !clk;
+  bhujia_lzp dut (.*);
+
+  // Reset assertions at power-up, in rising edges of each reset's own clock. rst_n also waits for
+  // rst_after_pclk rising edges of pclk, and pulse_ns is the later pulse of all three resets.
+  int rst_edges = 1;
+  int preset_edges = 1;
+  int trst_edges = 1;
+  int rst_after_pclk = 2;
+  real clk_start_ns = 0.0;
+  real pulse_ns = 0.2;
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("clk_start_ns=%f", clk_start_ns));
+    #(clk_start_ns);
+    forever #0.588 clk = !clk;
+  end
+
   always #5.0 pclk = !pclk;
   always #20.0 tck = !tck;
 
-  // Ports
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic trst_n = 1'b0;
-  logic [63:0] s_byte_tdata = '0;
-  logic [7:0] s_byte_tkeep = '0;
-  logic s_byte_tlast = 1'b0;
-  logic s_byte_tvalid = 1'b0;
-  wire s_byte_tready;
-  logic [127:0] s_cand_data = '0;
-  logic s_cand_valid = 1'b0;
-  wire s_cand_ready;
-  wire [63:0] m_seq_tdata;
-  wire [7:0] m_seq_tkeep;
-  wire m_seq_tlast;
-  wire m_seq_tvalid;
-  logic m_seq_tready = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [31:0] apb_pwdata = '0;
-  logic [3:0] apb_pstrb = '0;
-  wire [31:0] apb_prdata;
-  wire apb_pready;
-  wire apb_pslverr;
-  logic tap_tms = 1'b1;
-  logic tap_tdi = 1'b0;
-  wire tap_tdo;
+  int clk_edges = 0;
+  int pclk_edges = 0;
+  int tck_edges = 0;
 
-  bhujia_lzp dut (
-    .clk, .rst_n, .pclk, .presetn, .tck, .trst_n,
-    .s_byte_tdata, .s_byte_tkeep, .s_byte_tlast, .s_byte_tvalid, .s_byte_tready,
-    .s_cand_data, .s_cand_valid, .s_cand_ready,
-    .m_seq_tdata, .m_seq_tkeep, .m_seq_tlast, .m_seq_tvalid, .m_seq_tready,
-    .apb_paddr, .apb_psel, .apb_penable, .apb_pwrite, .apb_pwdata, .apb_pstrb,
-    .apb_prdata, .apb_pready, .apb_pslverr,
-    .tap_tms, .tap_tdi, .tap_tdo,
-    .scan_in(16'h0), .scan_out(), .scan_bnd_in(1'b0), .scan_bnd_out(), .scan_en(1'b0),
-    .test_mode(1'b0), .test_intest(1'b0)
-  );
+  always @(posedge clk) clk_edges++;
+  always @(posedge pclk) pclk_edges++;
+  always @(posedge tck) tck_edges++;
+
+  bit failed = 1'b0;
+
+  function automatic void fail(string message);
+    $display("fail: %s", message);
+    failed = 1'b1;
+  endfunction
 
   // Check the control outputs at both edges of clk once checking starts
   bit checking = 1'b0;
@@ -74,8 +61,8 @@ module xcheck_tb;
       if ($isunknown(controls)) begin
         unknowns++;
         if (unknowns <= 10)
-          $display("fail: at %t s_byte_tready %b s_cand_ready %b m_seq_tvalid %b m_seq_tlast %b apb_pready %b apb_pslverr %b tap_tdo %b",
-                   $realtime, s_byte_tready, s_cand_ready, m_seq_tvalid, m_seq_tlast, apb_pready, apb_pslverr, tap_tdo);
+          fail($sformatf("at %t s_byte_tready %b s_cand_ready %b m_seq_tvalid %b m_seq_tlast %b apb_pready %b apb_pslverr %b tap_tdo %b",
+                         $realtime, s_byte_tready, s_cand_ready, m_seq_tvalid, m_seq_tlast, apb_pready, apb_pslverr, tap_tdo));
       end
     end
   end
@@ -98,53 +85,13 @@ module xcheck_tb;
     end
   end
 
-  // Setup and access phases start at the falling edge of pclk
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error);
-    @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
-    apb_pstrb = 4'hF;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    for (int i = 0; apb_pready !== 1'b1; i++) begin
-      if (i > 20) begin
-        $display("fail: no apb_pready for address %03h", address);
-        break;
-      end
-      @(negedge pclk);
-    end
-    rdata = apb_prdata;
-    error = apb_pslverr;
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-  endtask
-
-  task automatic tap_step(input bit tms, input bit tdi, output logic tdo);
-    @(negedge tck);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tck);
-    tdo = tap_tdo;
-  endtask
-
-  // Read IDCODE from Test-Logic-Reset
-  task automatic tap_idcode(output logic [31:0] value);
-    logic tdo;
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < 32; i++) begin
-      tap_step(i == 31, 1'b0, tdo);
-      value[i] = tdo;
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+  // Release a reset 0.3 ns after the edges it waits for, or at 0.3 ns when it waits for none
+  task automatic release_reset(ref logic reset, ref int edges, input int needed, ref int pclk_count,
+                               input int pclk_needed, input string name, input string clock);
+    wait (edges >= needed && pclk_count >= pclk_needed);
+    #0.3;
+    reset = 1'b1;
+    $display("note: %s released at %t (rising edges of %s: %0d)", name, $realtime, clock, edges);
   endtask
 
   // Offer bytes and candidates of one frame, and take every sequence
@@ -153,7 +100,11 @@ module xcheck_tb;
     int candidates = 0;
     m_seq_tready = 1'b1;
     @(negedge clk);
-    while (sent < FRAME_BYTES || candidates < FRAME_BYTES) begin
+    for (int cycle = 0; sent < FRAME_BYTES || candidates < FRAME_BYTES; cycle++) begin
+      if (cycle == OUTPUT_LIMIT) begin
+        fail($sformatf("%0d bytes and %0d candidates taken after %0d cycles", sent, candidates, cycle));
+        break;
+      end
       if (sent < FRAME_BYTES) begin
         for (int i = 0; i < 8; i++)
           s_byte_tdata[8 * i +: 8] = 8'(8'h41 + (sent + i) % 5);
@@ -177,66 +128,87 @@ module xcheck_tb;
     s_cand_valid = 1'b0;
   endtask
 
-  initial begin
+  // Registers, TAP and one frame
+  task automatic exercise(input string label);
     logic [31:0] data;
     logic error;
-    logic [31:0] idcode;
+    logic [63:0] out;
+    int ends = segment_ends;
 
-    $timeformat(-9, 2, " ns", 0);
-    $display("note: all three resets asserted from an all-X start");
-
-    // Release the resets with their clocks running
-    fork
-      begin
-        repeat (8) @(posedge clk);
-        #0.3 rst_n = 1'b1;
-      end
-      begin
-        repeat (4) @(posedge pclk);
-        #2.0 presetn = 1'b1;
-      end
-      begin
-        repeat (3) @(posedge tck);
-        @(negedge tck);
-        trst_n = 1'b1;
-      end
-    join
-    checking = 1'b1;
-    $display("note: resets released at %t, checking from here", $realtime);
-
-    // Idle
     repeat (IDLE_CYCLES) @(posedge clk);
-    $display("note: %0d idle cycles", IDLE_CYCLES);
+    $display("note: %s: %0d idle cycles", label, IDLE_CYCLES);
 
-    // Registers and TAP
-    apb_access(1'b0, 12'h000, 32'h0, data, error);
-    $display("note: ID reads %08h, pslverr %b", data, error);
-    apb_access(1'b1, 12'h004, 32'd4, data, error);
-    apb_access(1'b1, 12'h014, 32'd1, data, error);
-    $display("note: write to a read-only register gives pslverr %b", error);
+    apb_read(REG_ID, data, error);
+    $display("note: %s: ID reads %08h, pslverr %b", label, data, error);
+    apb_write(REG_CTRL, 32'd4, 4'hF, error);
+    apb_write(REG_SEQUENCES, 32'd1, 4'hF, error);
+    $display("note: %s: write to a read-only register gives pslverr %b", label, error);
     for (int i = 0; i < 50; i++) begin
-      apb_access(1'b0, 12'h008, 32'h0, data, error);
-      if (data[0] === 1'b0)
+      apb_read(REG_STATUS, data, error);
+      if (data[0] !== 1'b1)
         break;
     end
-    $display("note: STATUS reads %08h", data);
-    tap_idcode(idcode);
-    $display("note: IDCODE reads %08h", idcode);
+    $display("note: %s: STATUS reads %08h", label, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("%s: STATUS bit 0 reads %b after 50 reads", label, data[0]));
 
-    // One frame
+    tap_reset_by_tms();
+    tap_dr(32, 64'h0, out);
+    $display("note: %s: IDCODE reads %08h", label, out[31:0]);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE reads %08h", label, out[31:0]));
+
     send_frame();
-    for (int i = 0; segment_ends == 0 && i < OUTPUT_LIMIT; i++)
+    for (int i = 0; segment_ends == ends && i < OUTPUT_LIMIT; i++)
       @(posedge clk);
-    $display("note: %0d bytes and %0d candidates taken, %0d sequences out", bytes_taken, candidates_taken, sequences);
+    $display("note: %s: %0d bytes and %0d candidates taken, %0d sequences out", label, bytes_taken,
+             candidates_taken, sequences);
+    if (segment_ends == ends)
+      fail($sformatf("%s: no segment came out of the frame", label));
     repeat (TAIL_CYCLES) @(posedge clk);
+  endtask
 
-    if (segment_ends == 0)
-      $display("fail: no segment came out of the frame");
-    if (idcode !== 32'h04C5_A001)
-      $display("fail: IDCODE reads %08h", idcode);
+  initial begin
+    $timeformat(-9, 2, " ns", 0);
+    void'($value$plusargs("rst_edges=%d", rst_edges));
+    void'($value$plusargs("preset_edges=%d", preset_edges));
+    void'($value$plusargs("trst_edges=%d", trst_edges));
+    void'($value$plusargs("rst_after_pclk=%d", rst_after_pclk));
+    void'($value$plusargs("clk_start_ns=%f", clk_start_ns));
+    void'($value$plusargs("pulse_ns=%f", pulse_ns));
+    $display("note: resets low from an all-X start, released after rising edges: rst_n %0d of clk and %0d of pclk, presetn %0d of pclk, trst_n %0d of tck; clk from %0.1f ns",
+             rst_edges, rst_after_pclk, preset_edges, trst_edges, clk_start_ns);
+
+    // Release the resets, each after its own clock edges
+    fork
+      release_reset(rst_n, clk_edges, rst_edges, pclk_edges, rst_after_pclk, "rst_n", "clk");
+      release_reset(presetn, pclk_edges, preset_edges, pclk_edges, 0, "presetn", "pclk");
+      release_reset(trst_n, tck_edges, trst_edges, pclk_edges, 0, "trst_n", "tck");
+    join
+    @(negedge tck);
+    checking = 1'b1;
+    $display("note: checking from %t", $realtime);
+    exercise("power-up");
+
+    // Pulse every reset between clock edges, with no edge of any clock inside the pulse
+    if (pulse_ns > 0.0) begin
+      @(posedge tck);
+      @(posedge clk);
+      #0.1;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      trst_n = 1'b0;
+      #(pulse_ns);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      trst_n = 1'b1;
+      $display("note: all three resets pulsed for %0.2f ns at %t", pulse_ns, $realtime);
+      exercise("after the pulse");
+    end
+
     $display("result: %0d checks, %0d with an unknown control output", checks, unknowns);
-    if (unknowns != 0 || segment_ends == 0 || idcode !== 32'h04C5_A001)
-      $error("unknown control outputs or no traffic");
+    if (failed)
+      $error("four-state check failed");
     $finish;
   end
 
