@@ -296,16 +296,20 @@ test-vt:
 
 test-xcheck: xcheck
 
-# Scan shift and memory BIST on the routed netlist, unknown control outputs in the RTL
+# Scan shift, capture and memory BIST on the routed netlist, unknown control outputs in the RTL
 GATE_NETLIST = $(RESULTS)/6_final.v
 GATE_WORK = build/gls
-GATE_CHECKS = scan-sim bist-sim xcheck
+GATE_CHECKS = scan-sim capture-sim bist-sim xcheck
 
 .PHONY: gate-checks $(GATE_CHECKS)
 
 scan-sim:
 	python3 tests/scan_shift/run.py --netlist $(GATE_NETLIST) --chains doc/generated/chains.txt \
 	  --work $(GATE_WORK)/scan --simulator "$(SIM_GATE)"
+
+capture-sim:
+	python3 tests/capture/run.py --netlist $(GATE_NETLIST) --chains doc/generated/chains.txt \
+	  --work $(GATE_WORK)/capture --simulator "$(SIM_GATE)"
 
 bist-sim:
 	python3 tests/bist_gate/run.py --netlist $(GATE_NETLIST) --bist doc/generated/bist.txt \

@@ -29,4 +29,18 @@ module fakeram7_2048x39 (
     end
   end
 
+  // Fill the array and the read register with random data on +macro_fill=SEED, seeded by instance
+  initial begin
+    int seed;
+    string name;
+    if ($value$plusargs("macro_fill=%d", seed)) begin
+      name = $sformatf("%m");
+      for (int i = 0; i < name.len(); i++)
+        seed = seed * 33 + int'(name[i]);
+      for (int row = 0; row < 2048; row++)
+        memory[row] = 39'({$random(seed), $random(seed)});
+      rd_out = 39'({$random(seed), $random(seed)});
+    end
+  end
+
 endmodule

@@ -29,4 +29,18 @@ module fakeram_256x128 (
     end
   end
 
+  // Fill the array and the read register with random data on +macro_fill=SEED, seeded by instance
+  initial begin
+    int seed;
+    string name;
+    if ($value$plusargs("macro_fill=%d", seed)) begin
+      name = $sformatf("%m");
+      for (int i = 0; i < name.len(); i++)
+        seed = seed * 33 + int'(name[i]);
+      for (int row = 0; row < 256; row++)
+        memory[row] = 128'({$random(seed), $random(seed), $random(seed), $random(seed)});
+      rd_out = 128'({$random(seed), $random(seed), $random(seed), $random(seed)});
+    end
+  end
+
 endmodule

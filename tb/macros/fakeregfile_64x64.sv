@@ -32,4 +32,18 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Fill the array and the read register with random data on +macro_fill=SEED, seeded by instance
+  initial begin
+    int seed;
+    string name;
+    if ($value$plusargs("macro_fill=%d", seed)) begin
+      name = $sformatf("%m");
+      for (int i = 0; i < name.len(); i++)
+        seed = seed * 33 + int'(name[i]);
+      for (int row = 0; row < 64; row++)
+        memory[row] = 64'({$random(seed), $random(seed)});
+      rdata_out = 64'({$random(seed), $random(seed)});
+    end
+  end
+
 endmodule
