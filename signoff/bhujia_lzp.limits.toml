@@ -92,3 +92,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_cycles_per_byte"
 max = 4.0
+
+# Outline at RTL freeze: 52% starting utilization, core 278.7 x 170.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 48500
