@@ -22,7 +22,7 @@ PLACE_FILES = flow/config.mk flow/parasitics.tcl flow/scan_rules.tcl flow/scan_s
 CTS_FILES = flow/clock.mk flow/parasitics.tcl flow/cts_macros.tcl flow/cts_post.tcl flow/corner_report.tcl \
             flow/modes.tcl
 ROUTE_FILES = flow/route.mk flow/parasitics.tcl flow/corner_report.tcl flow/grt_pre.tcl flow/grt_post.tcl \
-              flow/final_pre.tcl flow/final_post.tcl
+              flow/final_pre.tcl flow/final_post.tcl flow/modes.tcl
 LOGS = $(BUILD)/logs/asap7/bhujia_lzp/base
 CTS_REPORT = $(BUILD)/cts/clock_tree.txt
 GRT_REPORT = $(BUILD)/route/global_route.txt
@@ -107,11 +107,13 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call refresh_stamp,$(STAMPS)/place $(CTS_FILES))
 
 # After the tree, capture is repaired for setup and hold and shift for hold, each in a session of its own, then
-# functional mode again, and capture and shift are checked for what that last repair took from them.
-# The last functional repair may only upsize and buffer, because a free repair also downsizes and swaps Vt where
+# functional mode, then capture setup again, and every mode is checked for what the later repairs took from it.
+# The later repairs may only upsize and buffer, because a free repair also downsizes and swaps Vt where
 # the functional paths have slack, and so undid the capture repair (capture setup from +24.6 to -135.9 ps).
+# Functional hold buffers in front of the history banks' pins lie on the capture paths into the banks' test
+# bypass registers, which took capture setup from +16.9 to -14.0 ps, so capture setup is repaired last.
 KEEP_MODES = -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_vt_swap
-CTS_STAGES = 4_cts 4_2_capture 4_3_shift 4_4_func
+CTS_STAGES = 4_cts 4_2_capture 4_3_shift 4_4_func 4_5_capture
 
 $(CTS_REPORT): $(STAMPS)/cts $(PLACED_DEF)
 	@mkdir -p $(@D)
@@ -119,25 +121,27 @@ $(CTS_REPORT): $(STAMPS)/cts $(PLACED_DEF)
 	$(call timed,$(call mode_run,4_2_capture,capture,both,4_1_cts.odb,4_2_capture.odb),capture repair)
 	$(call timed,$(call mode_run,4_3_shift,shift,hold,4_2_capture.odb,4_3_shift.odb),shift hold repair)
 	$(call timed,$(call mode_run,4_4_func,func,both,4_3_shift.odb,4_4_func.odb,,,$(KEEP_MODES)),functional repair)
-	$(call timed,$(call mode_run,4_5_capture,capture,none,4_4_func.odb,,4_2_capture,both) && \
-	  $(call mode_run,4_5_shift,shift,none,4_4_func.odb,,4_3_shift,hold) && \
-	  $(call mode_run,4_5_bist,bist,none,4_4_func.odb),mode check)
-	cp $(RESULTS)/4_4_func.odb $(RESULTS)/4_cts.odb
+	$(call timed,$(call mode_run,4_5_capture,capture,setup,4_4_func.odb,4_5_capture.odb,,,$(KEEP_MODES)),capture setup repair)
+	$(call timed,$(call mode_run,4_6_func,func,none,4_5_capture.odb,,4_4_func,both) && \
+	  $(call mode_run,4_6_capture,capture,none,4_5_capture.odb,,4_2_capture,both) && \
+	  $(call mode_run,4_6_shift,shift,none,4_5_capture.odb,,4_3_shift,hold) && \
+	  $(call mode_run,4_6_bist,bist,none,4_5_capture.odb),mode check)
+	cp $(RESULTS)/4_5_capture.odb $(RESULTS)/4_cts.odb
 	cp $(RESULTS)/4_4_func.sdc $(RESULTS)/4_cts.sdc
-	cat $(REPORTS)/clock_tree.txt $(foreach stage,$(CTS_STAGES),$(REPORTS)/$(stage)_corners.txt) > $@
-	@cat $(REPORTS)/4_4_func_corners.txt
+	cat $(REPORTS)/clock_tree.txt $(foreach stage,$(CTS_STAGES) 4_6_func,$(REPORTS)/$(stage)_corners.txt) > $@
+	@cat $(REPORTS)/4_6_func_corners.txt
 
 # Repair or check one mode in a session of its own: stage, mode, repair (setup, hold, both or none), input and
-# output database, for a check the stage whose figures it must keep and the side that stage repaired, and options
-# of the repair
+# output database, for a check the stage whose figures it must keep and the side that stage repaired, options
+# of the repair, and the wire estimate (placement unless given)
 define mode_run
 { MODE_STAGE=$(1) MODE_NAME=$(2) MODE_REPAIR=$(3) MODE_INPUT=$(4) MODE_OUTPUT=$(5) MODE_BASELINE=$(6) MODE_SIDES=$(7) \
-  MODE_REPAIR_ARGS='$(8)' $(ORFS) run RUN_SCRIPT=flow/modes.tcl RUN_LOG_NAME_STEM=$(1) > $(@D)/$(1).log 2>&1; \
+  MODE_REPAIR_ARGS='$(8)' MODE_PARASITICS=$(or $(9),placement) $(ORFS) run RUN_SCRIPT=flow/modes.tcl RUN_LOG_NAME_STEM=$(1) > $(@D)/$(1).log 2>&1; \
   mode_status=$$?; grep -E '^(Mode|pass |fail )' $(@D)/$(1).log; \
   [ $$mode_status -eq 0 ] || { tail -20 $(@D)/$(1).log; false; }; }
 endef
 
-# Global route, with repair and antenna repair
+# Global route, with functional repair and antenna repair, then a check of the other modes on the routed estimates
 grt: $(GRT_REPORT)
 
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
@@ -146,17 +150,24 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 $(GRT_REPORT): $(STAMPS)/grt $(CTS_REPORT)
 	@mkdir -p $(@D)
 	$(call timed,$(ORFS) do-5_1_grt > $(@D)/grt.log 2>&1 || { tail -30 $(@D)/grt.log; false; },global route)
-	{ cat $(REPORTS)/5_1_grt_corners.txt; grep -E 'GRT-9010|GRT-9011' $(LOGS)/5_1_grt.log | tail -2; } > $@
+	$(call timed,$(call mode_run,5_1_capture,capture,none,5_1_grt.odb,,4_2_capture,both,,global_routing) && \
+	  $(call mode_run,5_1_shift,shift,none,5_1_grt.odb,,4_3_shift,hold,,global_routing) && \
+	  $(call mode_run,5_1_bist,bist,none,5_1_grt.odb,,,,,global_routing),mode check after global route)
+	{ cat $(REPORTS)/5_1_grt_corners.txt; grep -hE '^(pass|fail) ' $(foreach mode,capture shift,$(@D)/5_1_$(mode).log); \
+	  cat $(REPORTS)/5_1_bist_corners.txt; grep -E 'GRT-9010' $(LOGS)/5_1_grt.log | head -1 | sed 's/^/first route: /'; \
+	  sed -n '/^Global route after repair/,$$p' $(LOGS)/5_1_grt.log | grep -E '^Global route after repair|GRT-9010'; } > $@
 	@cat $@
+	@grep -q '^Global route after repair' $@ || { echo "The global route log has no mark of the repair"; false; }
 
 # Detailed route and filler cells
 route: $(ROUTED_DEF)
 
-# Detailed routing starts only from a global route without overflow, unless ROUTE_ANYWAY=1.
+# Detailed routing starts only from a global route whose routes after the repair leave no overflow, unless
+# ROUTE_ANYWAY=1.
 $(ROUTED_DEF): $(GRT_REPORT)
 	@mkdir -p $(@D)
-	@if grep -q 'exceed the adjusted capacity' $(GRT_REPORT) && [ "$(ROUTE_ANYWAY)" != 1 ]; then \
-	  echo "Global route overflows; detailed routing not started"; false; fi
+	@if sed -n '/^Global route after repair/,$$p' $(GRT_REPORT) | grep -q 'exceed the adjusted capacity' && \
+	  [ "$(ROUTE_ANYWAY)" != 1 ]; then echo "Global route overflows; detailed routing not started"; false; fi
 	$(call timed,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/route.log 2>&1 || \
 	  { tail -30 $(@D)/route.log; false; },detailed route)
 	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$@ $(WRITE_DEF) > $(@D)/write_def.log
@@ -175,48 +186,149 @@ $(FINAL_GDS): $(ROUTED_DEF)
 	@cat $(REPORTS)/6_final_corners.txt
 
 # Hand-off views of the final layout
+# The constraints of each mode are written in a session of their own at the slow corner, the functional one
+# first, since it also writes the slow SPEF, the model constraints and the abstract. The timing models are then
+# written in one session a corner.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift capture bist
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bhujia_lzp_$(corner).lib)
+VIEW_NOTE = Generated by make views from the final layout of bhujia_lzp. Do not edit.
 
 views: $(VIEW_LIBS)
 
 $(VIEW_LIBS) &: $(FINAL_GDS)
 	@mkdir -p $(VIEWS)
-	rm -f $(VIEWS)/*.spef $(VIEWS)/*.lib
+	rm -f $(VIEWS)/*.spef $(VIEWS)/*.lib $(VIEWS)/*.sdc
 	cp $(FINAL_GDS) $(VIEWS)/bhujia_lzp.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/bhujia_lzp.v
-	$(call timed,VIEW_DIR=$(abspath $(VIEWS)) $(ORFS) run RUN_SCRIPT=flow/view_constraints.tcl \
-	  RUN_LOG_NAME_STEM=7_views > $(VIEWS)/views.log 2>&1 || \
-	  { tail -20 $(VIEWS)/views.log; false; },constraints and abstract)
-	@grep '^Views' $(VIEWS)/views.log
+	@for mode in $(VIEW_MODES); do \
+	  start=$$(date +%s); \
+	  VIEW_DIR=$(abspath $(VIEWS)) VIEW_MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/view_constraints.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$mode > $(VIEWS)/views_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS)/views_$$mode.log; exit 1; }; \
+	  grep '^Views' $(VIEWS)/views_$$mode.log; \
+	  echo "$$mode constraints took $$(( $$(date +%s) - start )) s"; \
+	done
+	sed -i -e '1i # $(VIEW_NOTE)' -e '1{/generated-by/d}' $(VIEWS)/bhujia_lzp.lef
 	@for corner in $(VIEW_CORNERS); do \
 	  start=$$(date +%s); \
 	  VIEW_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$$corner $(ORFS) run RUN_SCRIPT=flow/view_corner.tcl \
 	    RUN_LOG_NAME_STEM=7_views_$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	  sed -i -e '1i /* $(VIEW_NOTE) */' -e '1{/generated-by/d}' $(VIEWS)/bhujia_lzp_$$corner.lib; \
 	  grep '^Views' $(VIEWS)/views_$$corner.log; \
 	  echo "$$corner views took $$(( $$(date +%s) - start )) s"; \
 	done
 	rm $(VIEWS)/model.sdc
 
-# Insertion delay and skew of the core clock at each corner, on the extracted final layout
+# Copy the abstract and the timing models that integration takes into views/, for committing
+# It builds nothing, so run make views first.
+HANDOFF = views
+HANDOFF_FILES = $(VIEWS)/bhujia_lzp.lef $(VIEW_LIBS)
+
+.PHONY: handoff
+handoff:
+	@for file in $(HANDOFF_FILES); do \
+	  [ -f $$file ] || { echo "handoff: $$file is missing; run make views"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+
+# Insertion delay and skew of the clocks at each corner, on the extracted final layout
 # The check builds nothing, so that a changed flow file cannot start a new layout under it. A missing layout or
-# SPEF fails it.
+# SPEF fails it. Only clk is judged against the limits. pclk and tck are measured for the insertion table, which
+# the chip's clock balancing and the model check take.
 CLOCK_CHECK_LAYOUT = $(RESULTS)/6_final.odb
 MAX_INSERTION = 350
 MAX_SKEW = 80
+REPORT_CLOCKS = pclk tck
+CLOCK_TABLE = $(VIEWS)/clock_insertion.rst
+CLOCK_BORDER = ======  ========  =========  ========  ========  ========  ======
 
 check-clocks:
+	@rm -f $(CLOCK_TABLE) $(VIEWS)/clock_insertion_*.txt
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 	  CHECK_CORNER=$$corner CHECK_LAYOUT=$(CLOCK_CHECK_LAYOUT) CHECK_SPEF=$(VIEWS)/bhujia_lzp_$$corner.spef \
 	    CHECK_SDC=$(SDC) CHECK_MAX_INSERTION=$(MAX_INSERTION) CHECK_MAX_SKEW=$(MAX_SKEW) \
+	    CHECK_REPORT_CLOCKS='$(REPORT_CLOCKS)' CHECK_TABLE=$(abspath $(VIEWS))/clock_insertion_$$corner.txt \
 	    $(ORFS) run RUN_SCRIPT=scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_$$corner \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > $(VIEWS)/check_clocks_$$corner.log 2>&1 \
 	    || failed=$$((failed + 1)); \
 	  grep -E '^(Clock|  earliest|pass |fail |Error)' $(VIEWS)/check_clocks_$$corner.log; \
 	done; \
+	{ echo "Clock insertion at the registers of bhujia_lzp, in ps, from make check-clocks"; echo; \
+	  echo '$(CLOCK_BORDER)'; echo 'clock   corner    registers  earliest  mean      latest    skew'; \
+	  echo '$(CLOCK_BORDER)'; \
+	  for clock in clk $(REPORT_CLOCKS); do \
+	    for corner in $(VIEW_CORNERS); do grep -h "^$$clock " $(VIEWS)/clock_insertion_$$corner.txt; done; \
+	  done; \
+	  echo '$(CLOCK_BORDER)'; } > $(CLOCK_TABLE) 2>/dev/null; \
+	cat $(CLOCK_TABLE); \
 	echo "Clock check: $$failed of $(words $(VIEW_CORNERS)) corners failed"; [ $$failed -eq 0 ]
+
+# Read the views back: the abstract in the router, each timing model as the only cell of a top, and each model
+# against flat timing of the routed block at its corner
+# The checks build nothing. The model check times the ports with the functional constraints at a top whose clocks
+# are balanced to the block's mean insertion, so it takes the table of make check-clocks, and the arc check takes
+# the port slacks that the model check found.
+VIEW_CHECKS = $(VIEWS)/checks
+ABSTRACT = $(VIEWS)/bhujia_lzp.lef
+MODEL_DIR = $(VIEWS)
+ARC_TOLERANCE = 5
+VIEW_CHECK_ENV = CHECK_NETLIST=$(abspath $(VIEWS))/bhujia_lzp.v CHECK_WORK=$(abspath $(VIEW_CHECKS)) \
+                 CHECK_SDC=$(abspath $(VIEWS))/bhujia_lzp_func.sdc CHECK_LATENCY_TABLE=$(abspath $(CLOCK_TABLE))
+VIEW_CHECK_STEPS = check-clocks check-abstract check-models check-arcs
+
+.PHONY: $(VIEW_CHECK_STEPS) check-views
+
+check-abstract:
+	@mkdir -p $(VIEW_CHECKS)
+	@CHECK_ABSTRACT=$(abspath $(ABSTRACT)) CHECK_DEF=$(abspath $(FINAL_DEF)) CHECK_BUMPS=$(abspath flow/bumps.toml) \
+	  $(VIEW_CHECK_ENV) $(ORFS) run RUN_SCRIPT=scripts/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract \
+	  > $(VIEW_CHECKS)/check_abstract.log 2>&1; status=$$?; \
+	grep -E '^(Abstract|  |pass |fail |note |Error|\[ERROR)' $(VIEW_CHECKS)/check_abstract.log; exit $$status
+
+check-models:
+	@mkdir -p $(VIEW_CHECKS)
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	  rm -f $(VIEW_CHECKS)/model_ports_$$corner.tsv; \
+	  CHECK_CORNER=$$corner CHECK_MODEL=$(abspath $(MODEL_DIR))/bhujia_lzp_$$corner.lib $(VIEW_CHECK_ENV) \
+	    $(ORFS) run RUN_SCRIPT=scripts/check_model.tcl RUN_LOG_NAME_STEM=check_model_$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > $(VIEW_CHECKS)/check_model_$$corner.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  grep -E '^(Model|Mean|pass |fail |Error|\[ERROR)' $(VIEW_CHECKS)/check_model_$$corner.log; \
+	done; \
+	echo "Model check: $$failed of $(words $(VIEW_CORNERS)) corners failed"; [ $$failed -eq 0 ]
+
+check-arcs:
+	@mkdir -p $(VIEW_CHECKS)
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_SPEF=$(abspath $(VIEWS))/bhujia_lzp_$$corner.spef CHECK_TOLERANCE=$(ARC_TOLERANCE) \
+	    $(VIEW_CHECK_ENV) $(ORFS) run RUN_SCRIPT=scripts/check_arcs.tcl RUN_LOG_NAME_STEM=check_arcs_$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > $(VIEW_CHECKS)/check_arcs_$$corner.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  grep -E '^(Arc|pass |fail |note |Error|\[ERROR)' $(VIEW_CHECKS)/check_arcs_$$corner.log; \
+	done; \
+	echo "Arc check: $$failed of $(words $(VIEW_CORNERS)) corners failed"; [ $$failed -eq 0 ]
+
+# Run every view check in order, and count the misses
+check-views:
+	@misses=""; for check in $(VIEW_CHECK_STEPS); do \
+	  $(MAKE) --no-print-directory $$check || misses="$$misses $$check"; \
+	done; \
+	if [ -n "$$misses" ]; then echo "check-views: FAIL ($$misses )"; false; else echo "check-views: all passed"; fi
+
+# Capture-mode timing between clk and pclk flops at each corner, on the extracted final layout
+capture-paths:
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_LAYOUT=$(CLOCK_CHECK_LAYOUT) CHECK_SPEF=$(VIEWS)/bhujia_lzp_$$corner.spef \
+	    $(ORFS) run RUN_SCRIPT=scripts/capture_paths.tcl RUN_LOG_NAME_STEM=capture_paths_$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > $(VIEWS)/capture_paths_$$corner.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  grep -E '^(Capture|pass |fail |Error)' $(VIEWS)/capture_paths_$$corner.log; \
+	done; \
+	echo "Capture paths: $$failed of $(words $(VIEW_CORNERS)) corners failed"; [ $$failed -eq 0 ]
 
 # Checked flow through global placement
 ci-flow: $(GLOBAL_DEF)
@@ -228,7 +340,8 @@ $(GLOBAL_DEF): $(STAMPS)/place $(FLOORPLAN_DEF)
 	$(call timed,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,global placement)
 	ODB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$@ $(WRITE_DEF) > $(@D)/write_def.log
 
-check: $(PLACED_DEF)
+# The check builds nothing, and a missing layout fails it.
+check:
 	$(CHECK) $(PLACED_DEF)
 
 clean:
@@ -325,26 +438,30 @@ gate-checks:
 	if [ -n "$$misses" ]; then echo "gate-checks: FAIL ($$misses )"; false; else echo "gate-checks: PASS"; fi
 
 # Clean rebuild of the whole layout, the whole sign-off and the project's own checks
-# Detailed routing is started over a global route whose few overflows all have free tracks; the router's own
-# check and sign-off's routing check then judge the result.
 SIGNOFF_OUT = build/signoff/bhujia_lzp
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory gds views ROUTE_ANYWAY=1
+	$(MAKE) --no-print-directory gds views
 	@misses=""; \
 	signoff run signoff/bhujia_lzp.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || misses="$$misses signoff"; \
-	for check in check check-clocks gate-checks; do \
+	for check in check check-views capture-paths gate-checks; do \
 	  $(MAKE) --no-print-directory $$check || misses="$$misses $$check"; \
 	done; \
 	python3 scripts/check_vt.py $(FINAL_DEF) || misses="$$misses vt"; \
 	if [ -n "$$misses" ]; then echo "signoff: FAIL ($$misses )"; false; else echo "signoff: all passed"; fi
 
-# The README's layout picture, from the final layout
+# The README's picture of the final layout without its wires, so that the outline, the macros with their names,
+# the cells and the pins can be read, and the routed layout for the run record, each reduced to 16 colours
+ROUTED_PICTURE = runs/signoff-5-routed.png
 .PHONY: picture
 picture: $(FINAL_GDS)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/layout.png IMAGE_WIDTH=900 \
-	  $(VIEWER) -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(BUILD)/final/placed.png IMAGE_WIDTH=1000 \
+	  IMAGE_WIRES=false $(VIEWER) -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $(BUILD)/final/placed.png -colors 16 -define png:compression-level=9 doc/layout.png
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(BUILD)/final/routed.png IMAGE_WIDTH=1400 \
+	  $(VIEWER) -exit flow/image.tcl >> $(BUILD)/final/picture.log 2>&1
+	convert $(BUILD)/final/routed.png -colors 16 -define png:compression-level=9 $(ROUTED_PICTURE)
 
 # A run record's placement picture, from the detailed placement, reduced to 16 colours
 PLACE_PICTURE = runs/trial-3-placement.png

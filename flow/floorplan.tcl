@@ -31,12 +31,12 @@ foreach lib [$db getLibs] {
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
-# Size the core
-# The height is fixed at 630 rows, and the width gives 52% utilization of cells and macros at the start.
+# Fix the core at the outline of RTL freeze
+# 630 rows are set by the history stack and the back-pointer strips, and 5,162 sites gave 52% utilization of
+# cells and macros at the start. The floorplan check judges the utilization that the netlist now gives.
 set rows 630
-set utilization 0.52
+set sites 5162
 set core_height [expr { $rows * $row_height }]
-set sites [expr { int(ceil(($cell_area + $macro_area) / $utilization / $core_height / $site_width)) }]
 set core_width [expr { $sites * $site_width }]
 
 # Leave four rows between core and die

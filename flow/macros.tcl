@@ -56,12 +56,15 @@ put_macro [find_macro u_input.u_cand0.u_macro] $candidate_x 0 MY
 put_macro [find_macro u_input.u_cand1.u_macro] $candidate_x [expr { $candidate_height + $snap }] R180
 
 # Back-pointer strips upright with pins facing the middle, traceback between the eastern strip and the east edge
+# The strips block M2 to M4, so wires that cross them pass over on M6 or round their ends. Standing at the north
+# edge, they leave a 3.4 um channel at their south end, with the 1.08 um margin below the core, where standing
+# at the south edge they left only that margin, which overflowed.
 lassign [macro_size [find_macro u_trace.u_bp0.u_macro]] strip_width strip_height
 set logic_width [expr { $core_width - $candidate_x - $candidate_width - 2 * $strip_width }]
 set west_strip_x [expr { $candidate_x + $candidate_width + 0.16 * $logic_width }]
 set east_strip_x [expr { $core_width - 0.26 * $logic_width - $strip_width }]
-put_macro [find_macro u_trace.u_bp0.u_macro] $west_strip_x 0 MY
-put_macro [find_macro u_trace.u_bp1.u_macro] $east_strip_x 0 R0
+put_macro [find_macro u_trace.u_bp0.u_macro] $west_strip_x [expr { $top - $strip_height }] MY
+put_macro [find_macro u_trace.u_bp1.u_macro] $east_strip_x [expr { $top - $strip_height }] R0
 
 # Repeat-state file in the middle, south, beside the lanes
 set middle_x [expr { $west_strip_x + $strip_width }]
@@ -97,3 +100,74 @@ foreach inst [$block getInsts] {
   }
   $blockage setSoft
 }
+
+# Cut the rows out of a narrow channel between a macro and the core's edge
+# The back-pointer strips leave such a channel of 3.4 um. The placer filled it with 160 cells a strip, whose
+# wires overflowed the horizontal tracks at the channel's mouth, so the channel is left to the wires.
+set narrow [ord::microns_to_dbu 5.0]
+set channels {}
+set cut_rows 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set above [expr { [$core yMax] - [$box yMax] }]
+  if { $above > $halo && $above < $narrow } {
+    lappend channels [list [expr { [$box xMin] - $halo }] [$box yMax] [expr { [$box xMax] + $halo }] [$core yMax]]
+  }
+  set below [expr { [$box yMin] - [$core yMin] }]
+  if { $below > $halo && $below < $narrow } {
+    lappend channels [list [expr { [$box xMin] - $halo }] [$core yMin] [expr { [$box xMax] + $halo }] [$box yMin]]
+  }
+}
+
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set pieces [list [list [$row_box xMin] [$row_box xMax]]]
+  foreach channel $channels {
+    lassign $channel x_low y_low x_high y_high
+    if { [$row_box yMin] < $y_low || [$row_box yMax] > $y_high } {
+      continue
+    }
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece start end
+      if { $end <= $x_low || $start >= $x_high } {
+        lappend kept $piece
+        continue
+      }
+      if { $start < $x_low } {
+        lappend kept [list $start $x_low]
+      }
+      if { $end > $x_high } {
+        lappend kept [list $x_high $end]
+      }
+    }
+    set pieces $kept
+  }
+  if { [llength $pieces] == 1 && [lindex $pieces 0] == [list [$row_box xMin] [$row_box xMax]] } {
+    continue
+  }
+
+  # Replace the row by its pieces, on the same site grid
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set origin_x [lindex [$row getOrigin] 0]
+  set origin_y [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece start end
+    set first [expr { $origin_x + int(ceil(double($start - $origin_x) / $site_width)) * $site_width }]
+    set sites [expr { ($end - $first) / $site_width }]
+    if { $sites > 0 } {
+      odb::dbRow_create $block ${name}_$index $site $first $origin_y $orient HORIZONTAL $sites $site_width
+      incr index
+    }
+  }
+  incr cut_rows
+}
+puts "Macro channels: [llength $channels], rows cut: $cut_rows"

@@ -17,7 +17,9 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-estimate_parasitics -placement
+# Estimate wires from placement, or from the global route once there is one
+set parasitics [expr { [info exists ::env(MODE_PARASITICS)] ? $::env(MODE_PARASITICS) : "placement" }]
+estimate_parasitics -$parasitics
 
 # Return the worst and total slack in ps of each corner and side
 proc mode_slack { } {
@@ -56,7 +58,21 @@ if { $repair != "none" } {
   }
   detailed_placement
   check_placement -verbose
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
+
+  # Repair hold again from the new estimate if it still misses
+  # The repair's last row once showed +15.0 ps where the estimate after legalizing read -30.9 ps on a scan input.
+  # A second round from that estimate repaired it.
+  if { $repair in {hold both} } {
+    set worst_hold [tcl::mathfunc::min {*}[lmap scene [sta::scenes] { sta::worst_slack_scene $scene min }]]
+    if { $worst_hold < 0 } {
+      puts [format "Mode %s: hold WNS %.1f ps after legalizing, repairing hold again" $mode [expr { 1e12 * $worst_hold }]]
+      repair_timing_helper -hold {*}$options
+      detailed_placement
+      check_placement -verbose
+      estimate_parasitics -$parasitics
+    }
+  }
 }
 
 set after [mode_slack]

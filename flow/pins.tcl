@@ -26,8 +26,11 @@ set_io_pin_constraint -pin_names [port_names s_byte_*] -region left:$middle-$die
 # Put the sequence output on the east edge
 set_io_pin_constraint -pin_names [port_names m_seq_*] -region right:*
 
-# Put configuration, test, slow clocks and resets on the north edge
-set_io_pin_constraint -pin_names [port_names {apb_* tap_* scan_* test_* pclk presetn tck trst_n rst_n}] -region top:*
+# Put configuration, test, slow clocks and resets on the north edge, west of the western back-pointer strip
+# Their logic then sits on one side of the strip. Spread along the whole edge, it straddled the strip, and its
+# wires crowded the margin above the strip. The strip starts at 104.96 um, with the outline fixed.
+set_io_pin_constraint -pin_names [port_names {apb_* tap_* scan_* test_* pclk presetn tck trst_n rst_n}] \
+  -region top:2-102.8
 
 # Place the core clock at the southwest corner
 # It enters in the west column, where the port flops sit, and next to the root of the tree.

@@ -1,7 +1,8 @@
-# Core clock tree check
+# Clock tree check
 
 set corner $::env(CHECK_CORNER)
 set clock_name [expr { [info exists ::env(CHECK_CLOCK)] ? $::env(CHECK_CLOCK) : "clk" }]
+set reported [expr { [info exists ::env(CHECK_REPORT_CLOCKS)] ? $::env(CHECK_REPORT_CLOCKS) : {} }]
 set max_insertion [expr { [info exists ::env(CHECK_MAX_INSERTION)] ? $::env(CHECK_MAX_INSERTION) : 350 }]
 set max_skew [expr { [info exists ::env(CHECK_MAX_SKEW)] ? $::env(CHECK_MAX_SKEW) : 80 }]
 set layout $::env(CHECK_LAYOUT)
@@ -31,25 +32,37 @@ set ::clock_tree_built 1
 source $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-# Collect the clock arrival at every register of the core clock
+# Collect the clock arrival at every register of the checked and the reported clocks
 # Macros are clocked one buffer early on purpose and clock gates are part of the tree, so both are left out.
 # The arrival is taken midway between the early and late figure, which lie 5% either side of the plain delay.
+set clock_names [lsort -unique [concat $clock_name $reported]]
 set block [ord::get_db_block]
-set arrivals {}
 set unclocked {}
-set macros 0
+foreach name $clock_names {
+  set arrivals($name) {}
+  set macros($name) 0
+  set inverted($name) 0
+}
 foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if { ![llength $clocks] } {
     lappend unclocked [get_full_name $pin]
     continue
   }
-  if { $clock_name ni $clocks } {
+  set names {}
+  foreach name $clock_names {
+    if { $name in $clocks } {
+      lappend names $name
+    }
+  }
+  if { ![llength $names] } {
     continue
   }
   set cell [$pin instance]
   if { [[[$block findInst [get_full_name $cell]] getMaster] isBlock] } {
-    incr macros
+    foreach name $names {
+      incr macros($name)
+    }
     continue
   }
   set gate 0
@@ -67,23 +80,42 @@ foreach pin [all_registers -clock_pins] {
     lappend unclocked [get_full_name $pin]
     continue
   }
-  lappend arrivals [list [expr { ($early + $late) / 2.0 }] [get_full_name $pin]]
+  # A register behind an inverted clock sees the rise half a period late, so count it from the falling edge.
+  foreach name $names {
+    set arrival [expr { ($early + $late) / 2.0 }]
+    set half [expr { [get_property [get_clocks $name] period] / 2.0 }]
+    if { $arrival >= $half } {
+      set arrival [expr { $arrival - $half }]
+      incr inverted($name)
+    }
+    lappend arrivals($name) [list $arrival [get_full_name $pin]]
+  }
 }
 
-# Judge insertion and skew
+# Judge insertion and skew of the checked clock, and report the others
 if { [llength $unclocked] } {
   fail "[llength $unclocked] registers get no clock, such as [lindex $unclocked 0]"
 }
-if { [llength $arrivals] == 0 } {
-  fail "no register of $clock_name found"
-} else {
-  set arrivals [lsort -real -index 0 $arrivals]
-  lassign [lindex $arrivals 0] earliest earliest_pin
-  lassign [lindex $arrivals end] latest latest_pin
+set rows {}
+foreach name $clock_names {
+  if { [llength $arrivals($name)] == 0 } {
+    fail "no register of $name found"
+    continue
+  }
+  set sorted [lsort -real -index 0 $arrivals($name)]
+  lassign [lindex $sorted 0] earliest earliest_pin
+  lassign [lindex $sorted end] latest latest_pin
+  set mean [expr { [tcl::mathop::+ {*}[lmap arrival $sorted { lindex $arrival 0 }]] / [llength $sorted] }]
   set skew [expr { $latest - $earliest }]
-  puts [format "Clock %s at %s: %d registers (%d macros left out), insertion %.1f to %.1f ps, skew %.1f ps" \
-    $clock_name $corner [llength $arrivals] $macros $earliest $latest $skew]
+  puts [format "Clock %s at %s: %d registers (%d macros left out, %d on the falling edge), insertion %.1f to %.1f ps,\
+    mean %.1f ps, skew %.1f ps" $name $corner [llength $sorted] $macros($name) $inverted($name) $earliest $latest \
+    $mean $skew]
   puts "  earliest $earliest_pin, latest $latest_pin"
+  lappend rows [format "%-6s  %-8s  %9d  %8.1f  %8.1f  %8.1f  %6.1f" $name $corner [llength $sorted] $earliest \
+    $mean $latest $skew]
+  if { $name != $clock_name } {
+    continue
+  }
   if { $latest > $max_insertion } {
     fail [format "insertion at %s: %.1f ps, limit %s ps" $corner $latest $max_insertion]
   } else {
@@ -94,6 +126,13 @@ if { [llength $arrivals] == 0 } {
   } else {
     puts [format "pass  skew at %s: %.1f ps, limit %s ps" $corner $skew $max_skew]
   }
+}
+
+# Write this corner's rows of the insertion table
+if { [info exists ::env(CHECK_TABLE)] } {
+  set stream [open $::env(CHECK_TABLE) w]
+  puts $stream [join $rows "\n"]
+  close $stream
 }
 
 if { $failures } {

@@ -33,6 +33,11 @@ def describe(chains, source):
         "Lockup latches (DLLx1) are transparent while the clock of the flop",
         "before them is low.",
         "",
+        "In capture each flop takes the pulse of its own clock, the clk flops the",
+        "clk pulse and then the pclk flops the pclk pulse (Bhujia-LZP",
+        "specification, Test). The capture column counts the flops of each chain",
+        "by the pulse they take, and the order below gives each flop's clock.",
+        "",
     ]
 
     rows = []
@@ -43,11 +48,13 @@ def describe(chains, source):
         for element in flops:
             if not clocks or element["clock"] != clocks[-1]:
                 clocks.append(element["clock"])
+        pulses = ", ".join(f"{clock} {sum(1 for element in flops if element['clock'] == clock)}"
+                           for clock in sorted(set(clocks)))
         name = "boundary" if index == len(chains) - 1 else str(index)
-        rows.append((name, chain["start"], chain["end"], str(len(flops)), " then ".join(clocks),
+        rows.append((name, chain["start"], chain["end"], str(len(flops)), " then ".join(clocks), pulses,
                      ", ".join(latches) or "none", "inverting" if chain["inverted"] else "non-inverting"))
 
-    header = ("chain", "scan input", "scan output", "flops", "clocks", "lockup latches", "parity")
+    header = ("chain", "scan input", "scan output", "flops", "clocks", "capture", "lockup latches", "parity")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines += [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
