@@ -164,3 +164,64 @@ reason = "lockup latches where a scan chain passes from clk flops to pclk flops,
 what = "constant_output"
 names = ["m_seq_tkeep"]
 reason = "every sequence beat carries eight valid bytes, so tkeep is all ones by the interface description"
+
+# Planted faults for the project's own checks
+[[fault]]
+name = "scan_chain_order"
+build = "python3 tests/faults/swap_scan_inputs.py build/flow/results/asap7/bhujia_lzp/base/6_final.v doc/generated/chains.txt"
+command = "make scan-sim"
+says = "bits wrong"
+needs = ["build/flow/results/asap7/bhujia_lzp/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "capture_bypass_broken"
+build = "python3 tests/scan_shift/gate_netlist.py break-bypass build/flow/results/asap7/bhujia_lzp/base/6_final.v u_input.u_hist0.u_macro"
+command = "make capture-sim"
+says = "unload depends on the macro contents"
+needs = ["build/flow/results/asap7/bhujia_lzp/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "bist_macro_map"
+build = "sed -i -e 's/u_trace.u_bp0.u_macro/u_trace.u_bpX.u_macro/' -e 's/u_trace.u_bp1.u_macro/u_trace.u_bp0.u_macro/' -e 's/u_trace.u_bpX.u_macro/u_trace.u_bp1.u_macro/' doc/generated/bist.txt"
+command = "make bist-sim"
+says = "BIST: FAIL"
+needs = ["build/flow/results/asap7/bhujia_lzp/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "tvalid_without_reset"
+patch = "tests/faults/tvalid_reset.patch"
+command = "make xcheck"
+says = "xcheck: FAIL"
+
+[[fault]]
+name = "loaded_clock_leaf"
+build = "python3 tests/faults/load_clock_net.py build/flow/views/bhujia_lzp_slow.spef"
+command = "make check-clocks"
+says = "fail  skew at slow"
+needs = ["build/flow/results/asap7/bhujia_lzp/base/6_final.odb", "build/flow/views/bhujia_lzp_slow.spef", "build/flow/views/bhujia_lzp_typical.spef", "build/flow/views/bhujia_lzp_fast.spef"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/flow/final/bhujia_lzp.def"
+command = "python3 scripts/check_vt.py build/flow/final/bhujia_lzp.def"
+says = "fail  SLVT share"
+needs = ["build/flow/final/bhujia_lzp.def"]
+
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_chain.py build/flow/place/placed.def"
+command = "make check"
+says = "FAIL  chain"
+needs = ["build/flow/place/placed.def", "build/flow/floorplan/floorplan.def"]
+
+# Views that integration takes, committed under views/
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$build/views/*.lib"
