@@ -8,6 +8,7 @@ import re
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("spef")
+    parser.add_argument("--clock", default="clk")
     parser.add_argument("--factor", type=float, default=40.0)
     arguments = parser.parse_args()
 
@@ -20,9 +21,9 @@ def main():
         match = re.match(r"^(\*\d+) (\S+)$", line)
         if match:
             names[match.group(1)] = match.group(2)
-    # Take the last clock tree net in the file, a leaf rather than the root
-    clock_nets = [line.split()[1] for line in lines
-                  if line.startswith("*D_NET ") and names.get(line.split()[1], "").startswith("clknet_")]
+    # Take the last tree net of the clock in the file, a leaf rather than the root
+    clock_nets = [line.split()[1] for line in lines if line.startswith("*D_NET ")
+                  and re.match(rf"^clknet_.*_{arguments.clock}$", names.get(line.split()[1], ""))]
     if not clock_nets:
         raise SystemExit(f"no clock tree net found in {arguments.spef}")
     target = names[clock_nets[-1]]
