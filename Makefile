@@ -451,16 +451,15 @@ signoff:
 	python3 scripts/check_vt.py $(FINAL_DEF) || misses="$$misses vt"; \
 	if [ -n "$$misses" ]; then echo "signoff: FAIL ($$misses )"; false; else echo "signoff: all passed"; fi
 
-# The README's picture of the final layout without its wires, so that the outline, the macros with their names,
-# the cells and the pins can be read, and the routed layout for the run record, each reduced to 16 colours
+# The README's picture of the final layout, drawn from the DEF so that the outline, the macros with their names,
+# the cell density and the pins can be read, and the routed layout for the run record, reduced to 16 colours
 ROUTED_PICTURE = runs/signoff-5-routed.png
 .PHONY: picture
 picture: $(FINAL_GDS)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(BUILD)/final/placed.png IMAGE_WIDTH=1000 \
-	  IMAGE_WIRES=false $(VIEWER) -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1
-	convert $(BUILD)/final/placed.png -colors 16 -define png:compression-level=9 doc/layout.png
+	python3 scripts/layout_picture.py $(FINAL_DEF) $(BUILD)/final/layout.svg
+	convert $(BUILD)/final/layout.svg -define png:compression-level=9 doc/layout.png
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(BUILD)/final/routed.png IMAGE_WIDTH=1400 \
-	  $(VIEWER) -exit flow/image.tcl >> $(BUILD)/final/picture.log 2>&1
+	  $(VIEWER) -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1
 	convert $(BUILD)/final/routed.png -colors 16 -define png:compression-level=9 $(ROUTED_PICTURE)
 
 # A run record's placement picture, from the detailed placement, reduced to 16 colours

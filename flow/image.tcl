@@ -7,12 +7,9 @@ foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef $platform/lef/fa
 }
 read_def $::env(DEF_FILE)
 
-# Draw cells, macros and pins without the supply mesh, and without the signal wires if asked
+# Draw cells, macros and pins without the supply mesh
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
-set wires [expr {[info exists ::env(IMAGE_WIRES)] ? $::env(IMAGE_WIRES) : "true"}]
 save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option [list Nets/Signal $wires] \
-  -display_option [list Nets/Clock $wires] \
   $::env(IMAGE_FILE)
