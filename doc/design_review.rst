@@ -213,3 +213,20 @@ Second review
        internal test.
      - ``stalls`` (random ``m_seq_tready``) with the bench's stability
        check.
+   * - DR-21
+     - serious
+     - Capture was given on ``clk`` alone, with ``pclk`` left still. A
+       stuck-at fault on an input of the ``apb_prdata`` multiplexer was then
+       never captured, and neither were the address decoding, the
+       configuration registers, the ``pclk`` side of the crossings or, in
+       external test, the APB input boundary flops. In internal test the APB
+       input flops took the bus, not constants.
+     - Each pattern gives one capture pulse on ``clk`` and then one on
+       ``pclk`` with ``clk`` held, in internal and external test. Every input
+       boundary flop, the APB ones too, captures 1 in internal test. Capture
+       mode times the ``pclk`` paths and both crossings.
+     - Capture simulation on the routed netlist (``make capture-sim``): no
+       unknown bit in the unload, the input constants returned, the same
+       unload for unknown and random macro contents and two starting states,
+       and planted faults on the ``apb_prdata`` multiplexer and in the parse
+       datapath found.

@@ -1,58 +1,229 @@
-Bhujia-LZP integration notes
+Bhujia-LZP integration guide
 ============================
 
-Bhujia-LZP is delivered as a hard block. This page tells you how to connect,
-clock, configure and test it inside the accelerator.
+Bhujia-LZP is one of the 16 LZ77 parsers of the compression accelerator,
+delivered as a hard block in ASAP7. Each instance takes bytes and candidates
+from its match finder on the west edge and sends sequences to the entropy
+coder on the east edge. Configuration, test access and the slow clocks come
+in on the north edge, and the core clock at the southwest corner. This guide
+tells you how to place, clock, power, reset and test the block. Its ports,
+registers and TAP are given in the interface description (Bhujia-LZP
+interface).
+
+Views
+-----
+
+=============  =====================================================  ==================================
+view           contents                                               file
+=============  =====================================================  ==================================
+layout         the routed block                                       ``bhujia_lzp.gds``
+abstract       outline, pins and obstructions                         ``bhujia_lzp.lef``
+timing models  Liberty at slow (SS, 0.63 V, 100 C), typical (TT,      ``bhujia_lzp_slow.lib``,
+               0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)               ``bhujia_lzp_typical.lib``,
+                                                                      ``bhujia_lzp_fast.lib``
+netlist        the routed netlist, for gate-level simulation          ``bhujia_lzp.v``
+parasitics     SPEF of each corner                                    ``bhujia_lzp_slow.spef``,
+                                                                      ``bhujia_lzp_typical.spef``,
+                                                                      ``bhujia_lzp_fast.spef``
+constraints    SDC of each mode (func, shift, capture and bist), as   ``bhujia_lzp_func.sdc``,
+               they stand on the layout                               ``bhujia_lzp_shift.sdc``,
+                                                                      ``bhujia_lzp_capture.sdc``,
+                                                                      ``bhujia_lzp_bist.sdc``
+=============  =====================================================  ==================================
+
+The abstract and the three timing models are committed in ``views/``, so you
+can place and time the block without running the flow. ``make views`` builds
+every view from the final layout into ``build/flow/views/``, the committed
+ones included.
+
+The abstract obstructs the whole outline on M1 to M9. Route nothing over the
+block, and connect its supplies through the bumps (Power).
+
+Pins
+----
+
+The tables below are written from the abstract.
+
+.. include:: generated/pins.rst
 
 Clocks
 ------
 
-Tap the chip's core clock spine into ``clk`` at the block's southwest corner,
-beside the match finder's own entry. ``pclk`` and ``tck`` enter on the north
-edge and are asynchronous to ``clk`` and to each other.
+=========  =========  ======================================  =====================================
+clock      frequency  pin                                     clocks
+=========  =========  ======================================  =====================================
+``clk``    850 MHz    south edge, at the southwest corner     the core and the BIST engine
+``pclk``   100 MHz    north edge                              the APB registers
+``tck``    25 MHz     north edge                              the TAP
+=========  =========  ======================================  =====================================
 
-During scan shift, drive ``clk`` and ``pclk`` from one tester edge at
-100 MHz. The block times its lockup latches between the two clocks on that
-assumption. During capture, pulse ``clk`` at 850 MHz and leave ``pclk``
-still.
+Tap the chip's core clock spine into ``clk`` at the southwest corner, beside
+the match finder's own entry. The three clocks are asynchronous to each other
+in functional operation, and the block handles every crossing between them
+itself.
+
+Balance your clock tree with the mean insertion delay below, which runs from
+each clock pin to the clock pins of the block's flops. The earliest and
+latest flop are given in parentheses. The figures are in ps, from
+``make check-clocks`` on the extracted final layout of sign-off 5.
+
+=========  ======================  ======================  ======================
+clock      slow                    typical                 fast
+=========  ======================  ======================  ======================
+``clk``    227.7 (212.9 to 260.8)  178.9 (167.3 to 207.5)  154.1 (143.9 to 180.6)
+``pclk``   113.4 (107.8 to 116.8)  85.6 (81.0 to 88.9)     71.6 (66.9 to 74.8)
+``tck``    77.4 (77.0 to 77.8)     57.4 (57.0 to 57.7)     47.1 (45.9 to 47.4)
+=========  ======================  ======================  ======================
+
+The timing models were written with propagated clocks, so their setup, hold
+and clock-to-output arcs already include the insertion delay inside the
+block. Time the block with a model as it is, with no latency added at its
+clock pins. The insertion delay above is for balancing only.
+
+Power
+-----
+
+The block is fed from bumps on a lattice with a pitch of 50 um for each rail.
+VSS bumps lie at multiples of 50 um from the block's lower-left corner, and
+VDD bumps half a pitch away in both directions, which puts 24 VSS and 18 VDD
+bumps on the outline. Each bump lands on the nearest crossing of an M8 and an
+M9 strap of its own net. Below the M8 and M9 mesh, the grid has M5 and M6
+straps and M1 and M2 rails. The abstract shows VDD and VSS as the M9 straps.
+
+The figures below come from sign-off 5.
+
+===================================================  ==========  =================
+figure                                               value       limit
+===================================================  ==========  =================
+power on the workload, typical corner                66.3 mW
+static drop at the workload power, 10.9 mV          1.55%       2.4% of the supply
+===================================================  ==========  =================
 
 Resets
 ------
 
-Each reset may be asserted at any time, with or without its clock running.
-Release each one with its clock running for at least three cycles before the
-first access. Ready and valid outputs fall as soon as their reset is
-asserted.
+Each reset may be asserted at any time, with or without its clock running,
+and the ready and valid outputs behind it fall at once. Hold each reset low
+at least as long as the interface description gives (Resets). At power-up
+that also keeps ``rst_n`` low until ``presetn`` has taken effect, so drive
+the two from a reset controller that can order them. After the release, run
+each clock for at least three cycles before the first access.
 
 Bring-up
 --------
 
-1. Release ``presetn``, ``rst_n`` and ``trst_n``.
+1. Start ``clk``, ``pclk`` and ``tck``, and release ``presetn``, ``rst_n``
+   and ``trst_n``.
 2. Write CTRL with the block size in segments, and wait until STATUS bit 0
    is low.
 3. Start the match finder and the entropy coder. Every frame is parsed with
    the CTRL value that was applied before its first byte.
 
-Test modes
-----------
+In functional operation hold ``test_mode``, ``test_intest`` and ``scan_en``
+low.
 
-=======  ===============  ==================  ===============  ===============================
-mode     ``test_mode``    ``test_intest``     ``scan_en``      clocks
-=======  ===============  ==================  ===============  ===============================
-func     0                0                   0                ``clk`` 850 MHz
-shift    1                1                   1                ``clk`` and ``pclk`` 100 MHz
-capture  1                1                   0                ``clk`` 850 MHz
-bist     0                0                   0                ``clk`` 850 MHz, ``tck`` 25 MHz
-=======  ===============  ==================  ===============  ===============================
+Test
+----
 
-Hold ``trst_n`` low throughout scan test, so that the TAP stays in
-Test-Logic-Reset. For external test of the neighbours, set ``test_intest``
-low with ``test_mode`` high.
+=========  ===============  ===============  ===========  ============  ==========================================
+mode       ``test_mode``    ``test_intest``  ``scan_en``  ``trst_n``    clocks
+=========  ===============  ===============  ===========  ============  ==========================================
+func       0                0                0            any           ``clk`` 850 MHz
+shift      1                1 or 0           1            0             ``clk`` and ``pclk`` 100 MHz, one edge
+capture    1                1 or 0           0            0             one pulse of ``clk``, then one of ``pclk``
+bist       0                0                0            1             ``clk`` 850 MHz, ``tck`` 25 MHz
+=========  ===============  ===============  ===========  ============  ==========================================
+
+Scan test
+~~~~~~~~~
+
+The block has 17 scan chains: 16 internal chains from ``scan_in[i]`` to
+``scan_out[i]``, and the boundary chain from ``scan_bnd_in`` to
+``scan_bnd_out`` through the flops of every functional port. The chain
+description (Scan chains), written from the layout, gives the length,
+clocks, lockup latches and inversion parity of each chain and the order of
+its flops.
+
+Set up once:
+
+1. Set ``test_mode`` high, and ``test_intest`` high for internal test or low
+   for external test. Hold ``trst_n`` low throughout, so that the TAP stays
+   in Test-Logic-Reset.
+2. With ``clk`` and ``pclk`` running together and ``scan_en`` high, hold
+   ``rst_n`` and ``presetn`` low for at least 640 cycles, then high for at
+   least three more. The chains are then filled before the synchronizers
+   are released, and no synchronizer samples an unknown flop.
+
+Then, for each pattern:
+
+1. Shift with ``scan_en`` high, ``clk`` and ``pclk`` driven from one tester
+   edge at 100 MHz. The lockup latches between the two clocks are timed on
+   that waveform.
+2. Set ``scan_en`` low.
+3. Give one capture pulse on ``clk`` at 850 MHz, with ``pclk`` held.
+4. Give one capture pulse on ``pclk``, with ``clk`` held, at least 10 ns
+   later.
+5. Set ``scan_en`` high and unload, which can overlap the next load.
+
+The ``clk`` flops take the ``clk`` pulse and the ``pclk`` flops the
+``pclk`` pulse, so the ``pclk`` capture sees the ``clk`` flops after the
+``clk`` capture. In internal test every input boundary flop (stream and APB
+inputs) captures 1. In external test the input boundary flops capture the
+ports and the stream output boundary flops capture 1. Hold the functional
+inputs at known values during capture.
 
 Memory BIST
------------
+~~~~~~~~~~~
 
-With the parser idle, load BIST_CTRL through the TAP with the start bit and
-the twelve macro enables set. Poll BIST_STATUS until its done bit is high,
-and read the fail bits. Reset the core through ``rst_n`` before functional
-use.
+The BIST engine tests the twelve macros at once with March C- at 850 MHz. It
+is started and read through the TAP, whose instruction register is 4 bits
+long and captures ``0001``.
+
+===============  ======  ====  =================================================================
+instruction      code    bits  data register
+===============  ======  ====  =================================================================
+IDCODE           0001    32    ``0x04C5A001``, selected after reset
+BIST_CTRL        1000    13    bit 0 start, bits 12:1 macro enables
+BIST_STATUS      1001    14    bit 0 done, bit 1 any fail, bits 13:2 fail of each macro
+BYPASS           1111    1     every other code too
+===============  ======  ====  =================================================================
+
+IDCODE ``0x04C5A001`` holds version 0, part number ``0x4C5A`` and a
+manufacturer field of zero. The memory BIST description (Memory BIST),
+written from the layout, gives the macro of each enable and fail bit.
+
+1. Hold ``test_mode``, ``test_intest`` and ``scan_en`` low, run ``clk`` at
+   850 MHz and release ``trst_n``. Reset the core with ``rst_n`` and send no
+   frame, so that the parser is idle.
+2. Bring the TAP to Run-Test/Idle, load BIST_CTRL and scan in ``0x1FFF``
+   (start, with all twelve macros enabled). The test starts at Update-DR.
+3. Load BIST_STATUS and scan it until bit 0 is high.
+4. Read the result. Bit 1 is high when any macro failed, and bit ``k + 2``
+   when the macro of enable bit ``k`` failed.
+5. Reset the core with ``rst_n`` before functional use.
+
+The engine makes ten accesses to each address, one a cycle, over 2,048
+addresses when a back-pointer macro (enable bit 10 or 11) is enabled, and
+over 256 otherwise. All twelve macros take 20,480 cycles (24.1 us at
+850 MHz), and the eleven smaller ones alone 2,560 cycles (3.0 us). The done
+bit reaches the TAP two ``tck`` edges later. On the routed netlist, with
+BIST_STATUS scanned every 0.8 us, done was read 25.5 us after the start.
+
+BIST_STATUS reads zero from a start until that run is done, and its fail bits
+hold until the next start. The engine takes a start only while the parser is
+idle. A start that it does not take leaves BIST_STATUS at zero.
+
+Estimates
+---------
+
+The fakeram views of the macros have one typical Liberty corner and no
+layout. These figures therefore rest on estimates:
+
+* Macro timing. Every path through a macro, in all three timing models, uses
+  the macros' typical delays, derated by 10% each way in place of the 5% of
+  the cells.
+* Macro power. The power on the workload counts each macro at its fakeram
+  Liberty figures and at a fixed figure that sign-off adds for each instance
+  (0.6 to 2.0 mW, 13.8 mW for the twelve).
+* Macro drop. The static drop is solved up to the macros' supply pins, with
+  their estimated power, so the drop inside a macro is not known.

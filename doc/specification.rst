@@ -281,6 +281,12 @@ walk, 6 cycles a sequence       three read-modify-writes of the code histogram; 
                                 4096 bytes has at most 1,366 sequences, 8,196 cycles, so the
                                 walk of segment ``n`` ends before segment ``n + 1`` (at least
                                 12,288 cycles) has settled
+block, about 65,000 cells       ``LANES = 2`` is the smallest lane count and meets the
+                                throughput, and gave 65,240 cells after synthesis at RTL
+                                freeze (64,613 since the APB input flops capture ones in
+                                internal test). The first estimate of about 50,000 cells
+                                was corrected to this figure. The design is neither padded
+                                nor cut to meet the estimate.
 ==============================  ==============================================================
 
 Memories
@@ -332,13 +338,15 @@ moves from ``tck`` to ``clk`` by a toggle through a synchronizer. BIST
 results are static once done, and the TAP captures them only after it has
 seen done through a synchronizer.
 
-Each reset is asserted asynchronously and released synchronously by a
-non-scan synchronizer in its own domain. Its output is the domain's
-reset-released flag and the synchronous reset of the domain's scan flops. The
-ready and valid outputs of a domain are ANDed with its flag, so they fall as
-soon as the reset is asserted. ``test_mode`` forces every flag high. The
-scan flops take their reset from the synchronizer in every mode, so in scan
-test a reset reaches them two clock cycles after its port is asserted.
+``rst_n`` and ``presetn`` are asserted asynchronously and released
+synchronously by a non-scan synchronizer in their own domain, whose output
+is the domain's reset-released flag and the synchronous reset of the
+domain's scan flops. The ready and valid outputs of a domain are ANDed with
+its flag, so they fall as soon as the reset is asserted. ``test_mode``
+forces every flag high. The scan flops take their reset from the
+synchronizer in every mode, so in scan test a reset reaches them two clock
+cycles after its port is asserted. ``trst_n`` resets the TAP directly, as
+IEEE 1149.1 asks.
 
 What a reset of one domain does to the others is given in the interface
 description (Resets). After ``rst_n`` the core uses ``BLOCK_SEGMENTS = 32``
@@ -351,10 +359,12 @@ Production test compares the scan-out streams of all 16 parsers bit by bit,
 so every flop must capture the same value in every good parser.
 
 * Boundary chain. The flops of all functional ports form one chain from
-  ``scan_bnd_in`` to ``scan_bnd_out``. With ``test_intest`` high the input
-  boundary flops capture 1 and ``m_seq_tready`` reads as 1 inside. With
-  ``test_mode`` high and ``test_intest`` low (external test) the output
-  boundary flops capture 1.
+  ``scan_bnd_in`` to ``scan_bnd_out``. With ``test_intest`` high every input
+  boundary flop, of the streams and of the APB, captures 1 and
+  ``m_seq_tready`` reads as 1 inside. With ``test_mode`` high and
+  ``test_intest`` low (external test) the input boundary flops capture their
+  ports, and the stream output and ready flops capture 1. The APB output
+  flops capture from the registers in both.
 * Internal chains. The other scan flops of ``clk`` and ``pclk`` form 16
   chains whose lengths differ by two flops at most, ordered by placement
   after global placement, with a lockup latch wherever a chain passes from
@@ -372,13 +382,48 @@ so every flop must capture the same value in every good parser.
 * Memory BIST tests all twelve macros at once with March C- at 850 MHz,
   started and read through the TAP.
 
+Each scan test begins with a set-up. ``test_mode`` is high, ``test_intest``
+high for internal and low for external test, and ``trst_n`` low throughout.
+``rst_n`` and ``presetn`` are held low for at least 640 cycles of ``clk``
+and ``pclk`` pulsing together with ``scan_en`` high, then high for three
+more. Every chain is then filled from its scan input before the
+synchronizers are released, so that no synchronizer samples an unknown scan
+flop. A shorter reset left the configuration handshake's synchronizers
+unknown, and with them 15 APB flops.
+
+A pattern is shifted in with ``scan_en`` high and ``clk`` and ``pclk`` from
+one tester edge. With ``scan_en`` low, one capture pulse is given on ``clk``
+at 850 MHz with ``pclk`` held, then one capture pulse on ``pclk`` with
+``clk`` held, at least 10 ns later. The pattern is shifted out with the next
+one. The functional inputs hold known values throughout.
+
+=================  ===========  ====================================================
+flops              pulse        what they capture
+=================  ===========  ====================================================
+``clk`` flops      ``clk``      the logic from the loaded flops of both clocks, the
+                                bypass of every SRAM and the constant TAP outputs
+``pclk`` flops     ``pclk``     the logic from the ``clk`` flops after their capture
+                                and from the loaded ``pclk`` flops
+synchronizers      their own    what their stages held before, the first stage from a
+                                scan flop, a port or a constant
+TAP flops          none         nothing, held in Test-Logic-Reset by ``trst_n``
+=================  ===========  ====================================================
+
+Every captured value is known because each source is a loaded flop, a port
+held at a known value, a constant of the test mode, or a synchronizer that was
+reset in the set-up and has sampled only such sources since. The ``clk`` to
+``pclk`` crossings are timed in capture mode to one ``pclk`` period and the
+``pclk`` to ``clk`` crossings to one ``clk`` period, so both steps meet the
+pulse spacing above.
+
 Floorplan
 ---------
 
 The core is 170.1 um tall (630 rows), set by the 168 um history stack and the
-166.6 um back-pointer strips standing upright. Its width comes from 52%
-starting utilization of the standard cells after scan plus the 15,094 um2 of
-macros. Data flows west to east:
+166.6 um back-pointer strips standing upright. Its width, 278.7 um (5,162
+sites), was set at RTL freeze by 52% starting utilization of the standard
+cells after scan plus the 15,094 um2 of macros, and is now fixed. The die is
+280.9 x 172.3 um. Data flows west to east:
 
 * West. A logic column along the west edge holds the port flops and the
   ingress. East of it the history banks stand in two stacked pairs, the banks
@@ -386,15 +431,19 @@ macros. Data flows west to east:
   rotators. The candidate buffer sits beside them, close to the ``s_cand``
   pins.
 * Middle. The repeat-state file, the lanes and the window, between the two
-  back-pointer strips, whose pins face the window.
+  back-pointer strips, whose pins face the window. The strips stand at the
+  north edge. The 3.4 um channel at their south end has no rows and is left
+  to the wires that pass round them, because the strips block M2 to M4.
 * East. The traceback between the eastern strip and the east edge, next to
   the ``m_seq`` pins.
-* North. APB registers, TAP and BIST engine behind the north-edge pins. The
-  price builder's three macros sit north of the lanes.
+* North. APB registers, TAP and BIST engine behind the north-edge pins,
+  which lie west of the western back-pointer strip. The price builder's
+  three macros sit north of the lanes.
 
 Pins: ``s_byte_*`` and ``s_cand_*`` on the west edge, ``m_seq_*`` on the east
 edge, APB, TAP, scan, test control, ``pclk``, ``tck`` and the resets on the
-north edge, ``clk`` at the southwest corner. Signals route on M1 to M7. The
+north edge west of the western strip, ``clk`` at the southwest corner.
+Signals route on M1 to M7. The
 power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh fed
 from bumps at a 50 um pitch for each rail. VSS bumps lie at multiples of
 50 um from the block's lower-left corner and VDD bumps half a pitch away in

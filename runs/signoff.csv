@@ -2,16 +2,16 @@ name,figure,value
 bhujia_lzp,bench_cycles,134409
 bhujia_lzp,bench_cycles_per_byte,3.28
 bhujia_lzp,bench_frames4k_cycles_per_byte,3.1
-bhujia_lzp,cell_area_um2,10423.2
+bhujia_lzp,cell_area_um2,10333.6
 bhujia_lzp,core_area_um2,47415
 bhujia_lzp,die_area_um2,48389.2
-bhujia_lzp,excepted_endpoints,1381
+bhujia_lzp,excepted_endpoints,1399
 bhujia_lzp,exceptions,32
-bhujia_lzp,hold_slack_ns,0.011262
+bhujia_lzp,hold_slack_ns,0.011978
 bhujia_lzp,max_delays_ns,51.176
 bhujia_lzp,period_ns,1.176
-bhujia_lzp,power_mw,66.2707
-bhujia_lzp,setup_slack_ns,0.081332
-bhujia_lzp,synth_cells,65240
-bhujia_lzp,timed_endpoints,87865
-bhujia_lzp,wire_length_um,716274
+bhujia_lzp,power_mw,66.3455
+bhujia_lzp,setup_slack_ns,0.061381
+bhujia_lzp,synth_cells,64613
+bhujia_lzp,timed_endpoints,87775
+bhujia_lzp,wire_length_um,768164
