@@ -80,6 +80,12 @@ and clock-to-output arcs already include the insertion delay inside the
 block. Time the block with a model as it is, with no latency added at its
 clock pins. The insertion delay above is for balancing only.
 
+Take the budget of ``rst_n`` from the SDC and the netlist, not from a model.
+At ``rst_n`` the models read 149 to 217 ps more slack than flat timing,
+because they fold the reset synchronizer's clock insertion into a setup arc
+against ``clk``. Every other port of a model agrees with flat timing within
+1.7 ps.
+
 Power
 -----
 
