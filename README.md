@@ -105,8 +105,8 @@ Other weaknesses, not mended:
 * Global route. The route clears with little room: the first route leaves 3
   edges one track over, and only the routes after the repair leave none. A
   change to the netlist or floorplan gives a new placement and may bring a
-  few edges back. The router's region adjustment took capacity away where it
-  was asked to give it back, and is not used.
+  few edges back. A region adjustment meant to give the cell-free channels
+  their full capacity left 619 edges over, and is not used.
 * Repair. After the tree, the hold repair's last row once read +15.0 ps where
   the estimate after legalizing read -30.9 ps, so a second hold round runs
   whenever the estimate still misses.
