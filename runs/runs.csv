@@ -14,3 +14,4 @@ trial-3-placement,detailed placement,-43.5,-247.9,,,,9559.1,52,
 signoff-3,final,81.3,0.0,11.3,3,0,10423.2,54,75019
 signoff-4,final,81.3,0.0,11.3,3,0,10423.2,54,75019
 signoff-5,final,61.4,0.0,12.0,0,0,10333.6,54,73152
+release-1.0,final,61.4,0.0,12.0,0,0,10333.6,54,73152

@@ -15,8 +15,16 @@ picture`. The routed layout is in `runs/signoff-5-routed.png`.
 **Status: signed off.** Sign-off 5 (`make signoff`, `runs/signoff-5.rst`)
 rebuilt the layout from a clean checkout with the fixed outline and a global
 route without overflow, and ended in SIGNOFF PASS with 30 checks passed and
-every own check passed. Release 1.0 (`doc/release.rst`) is the hand-off of
-that layout with its views.
+every own check passed.
+
+**Release 1.0 is commit `adb9177`**, the hand-off of that layout with its
+views (`doc/release.rst`). Its release run (`make signoff
+SIGNOFF_ARGS=--release` from a clean checkout, `runs/release-1.0.rst`) ended
+in SIGNOFF PASS under the release bars, with nothing open, the figures equal
+to `runs/signoff.csv`, all seven planted faults caught and every own check
+passed. Closed: the outline, the global route, the capture of both clock
+domains and its test, the views and the integration guide. Open: the figures
+that rest on the fakeram views, and the weaknesses below.
 
 ## Targets and results
 
