@@ -14,6 +14,8 @@ import os
 import re
 import sys
 
+from rst_table import table
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "bhujia_lzp"
 INSTANCE = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(u_\w+)\s*\((.*?)\);", re.M | re.S)
@@ -75,14 +77,6 @@ def tap_codes(modules):
     codes = dict(re.findall(r"localparam logic \[3:0\] (\w+) = 4'b([01]{4});", modules["lzp_tap"]))
     idcode = re.search(r"IDCODE_VALUE = 32'h([0-9A-Fa-f_]+);", modules["lzp_tap"])
     return codes, idcode.group(1).replace("_", "").upper() if idcode else None
-
-
-def table(header, rows):
-    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(text).ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule, ""]
 
 
 def main():

@@ -13,6 +13,8 @@ import os
 import re
 import sys
 
+from rst_table import table
+
 PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE", "PORT", "CLASS", "LAYER", "RECT", "END"}
 EDGES = ("north", "east", "south", "west")
 
@@ -113,14 +115,6 @@ def supplies(pins):
             layers = sorted({shape[0] for shape in pin["shapes"]})
             rows.append((name, pin["use"].lower(), ", ".join(layers), str(len(pin["shapes"]))))
     return rows
-
-
-def table(header, rows):
-    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(text).ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule, ""]
 
 
 def main():

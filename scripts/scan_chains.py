@@ -14,6 +14,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from check_floorplan import Netlist, read_def, read_lef_pins, trace_chains  # noqa: E402
+from rst_table import table  # noqa: E402
 
 
 def plain(name):
@@ -55,11 +56,7 @@ def describe(chains, source):
                      ", ".join(latches) or "none", "inverting" if chain["inverted"] else "non-inverting"))
 
     header = ("chain", "scan input", "scan output", "flops", "clocks", "capture", "lockup latches", "parity")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines += [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
-    lines += [rule, ""]
+    lines += table(header, rows)
 
     lines += ["Order", "-----", "", "chain position kind clock inversion instance", ""]
     for index, chain in enumerate(chains):
