@@ -1,7 +1,8 @@
 # Capture-mode paths by clock pair
 
+source [file join [file dirname [info script]] check_lines.tcl]
+
 set corner $::env(CHECK_CORNER)
-set failures 0
 
 # Load one corner, the final layout and its extracted wires, in capture mode
 puts "Capture paths at $corner: $::env(CHECK_LAYOUT) with $::env(CHECK_SPEF)"
@@ -25,8 +26,7 @@ foreach launch {clk pclk} {
     foreach {side name} $sides {
       set paths [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1 -sort_by_slack]
       if { ![llength $paths] } {
-        puts "fail  $launch to $capture $name: no timed path"
-        incr failures
+        fail "$launch to $capture $name: no timed path"
         continue
       }
 
@@ -40,10 +40,9 @@ foreach launch {clk pclk} {
       set slack [get_property $worst slack]
       set endpoint [get_full_name [get_property $worst endpoint]]
       if { $slack < 0 } {
-        puts [format "fail  %s to %s %s: %.1f ps at %s" $launch $capture $name $slack $endpoint]
-        incr failures
+        fail [format "%s to %s %s: %.1f ps at %s" $launch $capture $name $slack $endpoint]
       } else {
-        puts [format "pass  %s to %s %s: %.1f ps at %s" $launch $capture $name $slack $endpoint]
+        pass [format "%s to %s %s: %.1f ps at %s" $launch $capture $name $slack $endpoint]
       }
     }
   }

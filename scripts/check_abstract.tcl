@@ -1,18 +1,9 @@
 # Abstract read back in the router
 
 source [file join [file dirname [info script]] view_ports.tcl]
+source [file join [file dirname [info script]] check_lines.tcl]
 
 set abstract $::env(CHECK_ABSTRACT)
-set failures 0
-
-proc fail { text } {
-  puts "fail  $text"
-  incr ::failures
-}
-
-proc pass { text } {
-  puts "pass  $text"
-}
 
 # Read the die and the core's west edge from the final DEF
 set stream [open $::env(CHECK_DEF)]

@@ -1,16 +1,11 @@
 # Timing model against flat timing of the routed block
 
 source [file join [file dirname [info script]] view_ports.tcl]
+source [file join [file dirname [info script]] check_lines.tcl]
 
 set corner $::env(CHECK_CORNER)
 set work $::env(CHECK_WORK)
 set tolerance $::env(CHECK_TOLERANCE)
-set failures 0
-
-proc fail { text } {
-  puts "fail  $text"
-  incr ::failures
-}
 
 # Read the port slacks that the model check found through the model at this corner
 set model_table $work/model_ports_$corner.tsv

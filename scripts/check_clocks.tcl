@@ -1,17 +1,13 @@
 # Clock tree check
 
+source [file join [file dirname [info script]] check_lines.tcl]
+
 set corner $::env(CHECK_CORNER)
 set clock_name [expr { [info exists ::env(CHECK_CLOCK)] ? $::env(CHECK_CLOCK) : "clk" }]
 set reported [expr { [info exists ::env(CHECK_REPORT_CLOCKS)] ? $::env(CHECK_REPORT_CLOCKS) : {} }]
 set max_insertion [expr { [info exists ::env(CHECK_MAX_INSERTION)] ? $::env(CHECK_MAX_INSERTION) : 350 }]
 set max_skew [expr { [info exists ::env(CHECK_MAX_SKEW)] ? $::env(CHECK_MAX_SKEW) : 80 }]
 set layout $::env(CHECK_LAYOUT)
-set failures 0
-
-proc fail { text } {
-  puts "fail  $text"
-  incr ::failures
-}
 
 # Load one corner's libraries, the layout and its extracted wires
 puts "Clock check at $corner: $layout with $::env(CHECK_SPEF)"

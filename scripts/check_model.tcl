@@ -1,20 +1,11 @@
 # Timing model read back as a black box
 
 source [file join [file dirname [info script]] view_ports.tcl]
+source [file join [file dirname [info script]] check_lines.tcl]
 
 set corner $::env(CHECK_CORNER)
 set model $::env(CHECK_MODEL)
 set work $::env(CHECK_WORK)
-set failures 0
-
-proc fail { text } {
-  puts "fail  $text"
-  incr ::failures
-}
-
-proc pass { text } {
-  puts "pass  $text"
-}
 
 # Name the ports that the functional constraints leave untimed at a top
 # The test controls are held by case analysis, the scan outputs are strobed only in shift, and m_seq_tkeep is
