@@ -50,4 +50,13 @@ package lzp_fault_pkg;
     return word;
   endfunction
 
+  // Seed of an instance's random fill, given by +macro_fill=SEED and made its own by the instance path
+  function automatic bit fill_seed(string path, output int seed);
+    if (!$value$plusargs("macro_fill=%d", seed))
+      return 1'b0;
+    for (int i = 0; i < path.len(); i++)
+      seed = seed * 33 + int'(path[i]);
+    return 1'b1;
+  endfunction
+
 endpackage

@@ -32,11 +32,7 @@ module fakeram_256x64 (
   // Fill the array and the read register with random data on +macro_fill=SEED, seeded by instance
   initial begin
     int seed;
-    string name;
-    if ($value$plusargs("macro_fill=%d", seed)) begin
-      name = $sformatf("%m");
-      for (int i = 0; i < name.len(); i++)
-        seed = seed * 33 + int'(name[i]);
+    if (lzp_fault_pkg::fill_seed($sformatf("%m"), seed)) begin
       for (int row = 0; row < 256; row++)
         memory[row] = 64'({$random(seed), $random(seed)});
       rd_out = 64'({$random(seed), $random(seed)});
