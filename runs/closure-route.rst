@@ -49,28 +49,32 @@ Runs
 
 All runs carry the RTL with the APB input constants, except sign-off 4.
 
-======================================  ===============  ============  ============
-layout                                  first routes,    edges over    edges over
-                                        tracks over      after first   after repair
-                                                         route
-======================================  ===============  ============  ============
-sign-off 4                              29,650           3             3
-strips south, channel rows cut          45,133           46            14
-strips south, rows kept                 32,091           14            8
-same, M6 without reserve                27,957           8             7
-strips centred, channels cut, M6 0%     31,944           13            6
-strips north, channel cut, M6 0%        34,673           3             1
-same, M4 reserve 20% in place of 25%    34,579           4             2
-same as two rows up, M6 straps moved    25,231           4             1
-same, north pins between the strips     17,889           1             1
-same, north pins west of the strips     31,679           1             0
-final layout (port buffers at pins)     31,046           3             0
-======================================  ===============  ============  ============
+=========  ======================================  ===============  ============  ============
+run        layout                                  first routes,    edges over    edges over
+                                                   tracks over      after first   after repair
+                                                                    route
+=========  ======================================  ===============  ============  ============
+signoff-4  sign-off 4                              29,650           3             3
+route-1    strips south, channel rows cut          45,133           46            14
+route-2    strips south, rows kept                 32,091           14            8
+route-3    same, M6 without reserve                27,957           8             7
+route-4    strips centred, channels cut, M6 0%     31,944           13            6
+route-5    strips north, channel cut, M6 0%        34,673           3             1
+route-6    same, M4 reserve 20% in place of 25%    34,579           4             2
+route-7    route-5 with the M6 straps moved        25,231           4             1
+route-8    same, north pins between the strips     17,889           1             1
+route-9    same, north pins west of the strips     31,679           1             0
+signoff-5  final layout (port buffers at pins)     31,046           3             0
+=========  ======================================  ===============  ============  ============
 
-The run with the M4 reserve lowered did worse and was dropped. A run with the
-reserve of the channels and the margin below the core taken away by region
-adjustments left 619 edges over, so the router's region adjustment was not
-used. The placement moved with each run, so single runs are compared here,
+Each run has a row in ``runs/runs.csv``, with the functional slack at global
+route where it was read.
+
+The run with the M4 reserve lowered did worse and was dropped. A run on the
+layout of route-1 with the reserve of the channels and the margin below the
+core taken away by region adjustments (``route-1-regions``) left 619 edges
+over after the first route and 111 after the repair, so the router's region
+adjustment was not used. The placement moved with each run, so single runs are compared here,
 not trends.
 
 The final layout's global route log, after the mark that the repair stage
@@ -106,6 +110,13 @@ bist     +39.7 / +323.1 ps      +27.7 / +10.0 ps      no own repair, no miss
 The check lets a repaired side lose slack while it still meets, so capture
 and shift hold at the fast corner fell from +15.0 to +12.9 ps and still pass.
 Shift setup is not listed, since its 10 ns period leaves it over 3.8 ns.
+
+One run failed in the clock tree stage before these (``tree-repair-1``). Its
+functional hold repair ended with the estimate after legalizing at -30.9 ps
+on a scan input, where the repair's last row read +15.0 ps, and its hold
+buffers in front of the history banks took capture setup from +16.9 to
+-14.0 ps, so the mode check stopped the flow. A second hold round from the
+new estimate and a capture setup repair after the functional one mended both.
 
 Not checked here: detailed routing's own congestion beyond its violation
 count, which sign-off's routing check judges.

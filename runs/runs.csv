@@ -13,5 +13,16 @@ trial-3-register-only,detailed placement,-11.9,-31.3,,,,,52,
 trial-3-placement,detailed placement,-43.5,-247.9,,,,9559.1,52,
 signoff-3,final,81.3,0.0,11.3,3,0,10423.2,54,75019
 signoff-4,final,81.3,0.0,11.3,3,0,10423.2,54,75019
+tree-repair-1,clock tree repair,-14.0,-39.2,-30.9,,,10297.7,54,74310
+route-1,global route,-67.8,-2212.8,15.0,14,,10505.9,55,75868
+route-1-regions,global route,,,,111,,,,
+route-2,global route,,,,8,,,,
+route-3,global route,,,,7,,,,
+route-4,global route,,,,6,,,,
+route-5,global route,,,,1,,,,
+route-6,global route,,,,2,,,,
+route-7,global route,,,,1,,,,
+route-8,global route,,,,1,,,,
+route-9,global route,40.0,0.0,15.0,0,,10485.8,54,75180
 signoff-5,final,61.4,0.0,12.0,0,0,10333.6,54,73152
 release-1.0,final,61.4,0.0,12.0,0,0,10333.6,54,73152

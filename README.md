@@ -114,7 +114,7 @@ Other weaknesses, not mended:
   edges one track over, and only the routes after the repair leave none. A
   change to the netlist or floorplan gives a new placement and may bring a
   few edges back. A region adjustment meant to give the cell-free channels
-  their full capacity left 619 edges over, and is not used.
+  their full capacity left 111 edges over after the repair, and is not used.
 * Repair. After the tree, the hold repair's last row once read +15.0 ps where
   the estimate after legalizing read -30.9 ps, so a second hold round runs
   whenever the estimate still misses.
