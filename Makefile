@@ -6,6 +6,7 @@ BUILD = build/flow
 NUM_CORES = 8
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC = flow/sdc/func.sdc
+MODE_SDC_DIR = $(dir $(SDC))
 
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_CORES
@@ -204,7 +205,8 @@ $(VIEW_LIBS) &: $(FINAL_GDS)
 	cp $(RESULTS)/6_final.v $(VIEWS)/bhujia_lzp.v
 	@for mode in $(VIEW_MODES); do \
 	  start=$$(date +%s); \
-	  VIEW_DIR=$(abspath $(VIEWS)) VIEW_MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/view_constraints.tcl \
+	  VIEW_DIR=$(abspath $(VIEWS)) VIEW_MODE=$$mode VIEW_SDC_DIR=$(abspath $(MODE_SDC_DIR)) \
+	    $(ORFS) run RUN_SCRIPT=flow/view_constraints.tcl \
 	    RUN_LOG_NAME_STEM=7_views_$$mode > $(VIEWS)/views_$$mode.log 2>&1 \
 	    || { tail -20 $(VIEWS)/views_$$mode.log; exit 1; }; \
 	  grep '^Views' $(VIEWS)/views_$$mode.log; \
@@ -323,7 +325,7 @@ check-views:
 capture-paths:
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 	  CHECK_CORNER=$$corner CHECK_LAYOUT=$(CLOCK_CHECK_LAYOUT) CHECK_SPEF=$(VIEWS)/bhujia_lzp_$$corner.spef \
-	    $(ORFS) run RUN_SCRIPT=scripts/capture_paths.tcl RUN_LOG_NAME_STEM=capture_paths_$$corner \
+	    CHECK_SDC_DIR=$(MODE_SDC_DIR) $(ORFS) run RUN_SCRIPT=scripts/capture_paths.tcl RUN_LOG_NAME_STEM=capture_paths_$$corner \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > $(VIEWS)/capture_paths_$$corner.log 2>&1 \
 	    || failed=$$((failed + 1)); \
 	  grep -E '^(Capture|pass |fail |Error)' $(VIEWS)/capture_paths_$$corner.log; \
@@ -445,7 +447,7 @@ signoff:
 	$(MAKE) --no-print-directory gds views
 	@misses=""; \
 	signoff run signoff/bhujia_lzp.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || misses="$$misses signoff"; \
-	for check in check check-views capture-paths gate-checks; do \
+	for check in check check-views capture-paths extest-paths check-modes gate-checks; do \
 	  $(MAKE) --no-print-directory $$check || misses="$$misses $$check"; \
 	done; \
 	python3 scripts/check_vt.py $(FINAL_DEF) || misses="$$misses vt"; \
@@ -469,3 +471,5 @@ place-picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(BUILD)/place/picture.png IMAGE_WIDTH=1400 \
 	  $(VIEWER) -exit flow/image.tcl > $(BUILD)/place/picture.log 2>&1
 	convert $(BUILD)/place/picture.png -colors 16 -define png:compression-level=9 $(PLACE_PICTURE)
+
+include scripts/test_modes.mk

@@ -22,7 +22,8 @@ read_spef $spef
 # Write this mode's constraints as they stand on the layout
 # Each mode needs a session of its own, because a port delay with a reference pin can't be replaced or unset.
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] sdc $mode.sdc]
+set sdc_folder [expr { [info exists ::env(VIEW_SDC_DIR)] ? $::env(VIEW_SDC_DIR) : [file join [file dirname [info script]] sdc] }]
+source [file join $sdc_folder $mode.sdc]
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $views/bhujia_lzp_$mode.sdc
 puts "Views: bhujia_lzp_$mode.sdc written"

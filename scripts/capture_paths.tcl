@@ -12,7 +12,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(CHECK_LAYOUT)
 read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
-source flow/sdc/capture.sdc
+source [expr { [info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "flow/sdc" }]/capture.sdc
 set_propagated_clock [all_clocks]
 
 # Report the worst slack from each launching clock to each capturing clock

@@ -9,8 +9,12 @@ set work $::env(CHECK_WORK)
 
 # Name the ports that the functional constraints leave untimed at a top
 # The test controls are held by case analysis, the scan outputs are strobed only in shift, and m_seq_tkeep is
-# tied high. The resets are bounded by a maximum delay and have no hold check.
+# tied high. The resets are bounded by a maximum delay and have no hold check. A test mode's model names its own
+# untimed groups in CHECK_UNTIMED.
 set untimed {{clock in} {test in} {scan out}}
+if { [info exists ::env(CHECK_UNTIMED)] } {
+  set untimed $::env(CHECK_UNTIMED)
+}
 set tied {m_seq_tkeep*}
 set setup_only {{reset in}}
 
@@ -27,6 +31,9 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_liberty $model
 set library bhujia_lzp_$corner
+if { [info exists ::env(CHECK_LIBRARY)] } {
+  set library $::env(CHECK_LIBRARY)
+}
 set cell [get_lib_cells -quiet $library/bhujia_lzp]
 if { [llength $cell] != 1 } {
   fail "no cell bhujia_lzp in library $library"
