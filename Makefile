@@ -414,24 +414,25 @@ test-xcheck: xcheck
 # Scan shift, capture and memory BIST on the routed netlist, unknown control outputs in the RTL
 GATE_NETLIST = $(RESULTS)/6_final.v
 GATE_WORK = build/gls
+TEST_DIR = tests
 GATE_CHECKS = scan-sim capture-sim bist-sim xcheck
 
 .PHONY: gate-checks $(GATE_CHECKS)
 
 scan-sim:
-	python3 tests/scan_shift/run.py --netlist $(GATE_NETLIST) --chains doc/generated/chains.txt \
+	python3 $(TEST_DIR)/scan_shift/run.py --netlist $(GATE_NETLIST) --chains doc/generated/chains.txt \
 	  --work $(GATE_WORK)/scan --simulator "$(SIM_GATE)"
 
 capture-sim:
-	python3 tests/capture/run.py --netlist $(GATE_NETLIST) --chains doc/generated/chains.txt \
+	python3 $(TEST_DIR)/capture/run.py --netlist $(GATE_NETLIST) --chains doc/generated/chains.txt \
 	  --work $(GATE_WORK)/capture --simulator "$(SIM_GATE)"
 
 bist-sim:
-	python3 tests/bist_gate/run.py --netlist $(GATE_NETLIST) --bist doc/generated/bist.txt \
+	python3 $(TEST_DIR)/bist_gate/run.py --netlist $(GATE_NETLIST) --bist doc/generated/bist.txt \
 	  --work $(GATE_WORK)/bist --simulator "$(SIM_GATE)"
 
 xcheck:
-	python3 tests/xcheck/run.py --work $(GATE_WORK)/xcheck --simulator "$(SIM)"
+	python3 $(TEST_DIR)/xcheck/run.py --work $(GATE_WORK)/xcheck --simulator "$(SIM)"
 
 gate-checks:
 	@misses=""; for check in $(GATE_CHECKS); do \
@@ -439,11 +440,12 @@ gate-checks:
 	done; \
 	if [ -n "$$misses" ]; then echo "gate-checks: FAIL ($$misses )"; false; else echo "gate-checks: PASS"; fi
 
-# Clean rebuild of the whole layout, the whole sign-off and the project's own checks
+# Clean rebuild of the whole layout, the whole sign-off and the project's own checks, of release 1.0 and then of
+# its ECO, release 1.1
 SIGNOFF_OUT = build/signoff/bhujia_lzp
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) --no-print-directory gds views
 	@misses=""; \
 	signoff run signoff/bhujia_lzp.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || misses="$$misses signoff"; \
@@ -451,6 +453,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || misses="$$misses $$check"; \
 	done; \
 	python3 scripts/check_vt.py $(FINAL_DEF) || misses="$$misses vt"; \
+	$(MAKE) --no-print-directory eco-signoff || misses="$$misses eco-signoff"; \
 	if [ -n "$$misses" ]; then echo "signoff: FAIL ($$misses )"; false; else echo "signoff: all passed"; fi
 
 # The README's picture of the final layout, drawn from the DEF so that the outline, the macros with their names,
@@ -473,3 +476,4 @@ place-picture: $(PLACED_DEF)
 	convert $(BUILD)/place/picture.png -colors 16 -define png:compression-level=9 $(PLACE_PICTURE)
 
 include scripts/test_modes.mk
+include eco/eco.mk

@@ -1,0 +1,5 @@
+# Scan capture mode of release 1.1
+
+set eco_sdc_dir [file dirname [file normalize [info script]]]
+source [file join $eco_sdc_dir .. .. flow sdc capture.sdc]
+source [file join $eco_sdc_dir resets.tcl]
