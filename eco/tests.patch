@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index e554b4a..9be2da9 100644
+index e554b4a..686b187 100644
 --- a/design.json
 +++ b/design.json
 @@ -61,8 +61,8 @@
@@ -8,16 +8,16 @@ index e554b4a..9be2da9 100644
        "+test=malformed",
 -      "+test=reset_core",
 -      "+test=reset_apb",
-+      "+test=reset_core,handshake_core_reset,handshake_clk_stopped",
++      "+test=reset_core,handshake_core_reset,handshake_clk_stopped,handshake_status_phases",
 +      "+test=reset_apb,handshake_apb_reset,handshake_short_apb_reset",
        "+test=reset_tap",
        "+test=apb",
        "+test=tap_bist"
 diff --git a/tb/bhujia_lzp_tb.sv b/tb/bhujia_lzp_tb.sv
-index 489942d..60bc47e 100644
+index 489942d..f0d6800 100644
 --- a/tb/bhujia_lzp_tb.sv
 +++ b/tb/bhujia_lzp_tb.sv
-@@ -1118,6 +1118,200 @@ module bhujia_lzp_tb;
+@@ -1118,6 +1118,254 @@ module bhujia_lzp_tb;
        fail($sformatf("STATUS reads %08h at the end, expected idle only", data));
    endtask
  
@@ -147,6 +147,60 @@ index 489942d..60bc47e 100644
 +    end
 +  endtask
 +
++  // Pulse rst_n alone with clk stopped, after an odd and an even number of CTRL transfers, and read STATUS
++  // from 0 to 4 pclk cycles later, so that the first reads sample five consecutive pclk edges. Bit 0 must
++  // stay high until clk runs again, then a frame is sent as soon as it reads low. clk is stopped because
++  // with clk running the core applies CTRL a few clk cycles after a premature low read, before a frame
++  // can hold the parser busy, so the parse output alone would not show it.
++  task automatic run_handshake_status_phases();
++    logic [31:0] status;
++    bit error;
++    int frame = -1;
++
++    // Take the shortest frame of more than one segment
++    load_case("repeats");
++    for (int f = 0; f < case_frames; f++)
++      if (frame_len[f] > SEGMENT_BYTES && (frame < 0 || frame_len[f] < frame_len[frame]))
++        frame = f;
++    if (case_block_segments == 32 || frame < 0)
++      fail("case repeats must have BLOCK_SEGMENTS below 32 and a frame of several segments");
++
++    for (int round = 0; round < 10 && !failed; round++) begin
++      int delay = round / 2;
++      repeat (1 + round % 2)
++        configure(case_block_segments);
++
++      // Stop clk and pulse rst_n 1 ns after a falling edge of pclk
++      @(negedge clk);
++      clk_run = 1'b0;
++      @(negedge pclk);
++      #1.0;
++      rst_n = 1'b0;
++      #1.5;
++      rst_n = 1'b1;
++      repeat (delay)
++        @(negedge pclk);
++
++      // Check STATUS with clk stopped
++      for (int i = 0; i < 3; i++) begin
++        apb_read(REG_STATUS, status, error);
++        if (error || status[0] !== 1'b1)
++          fail($sformatf("round %0d: STATUS %08h (pslverr %0d) with clk stopped, read %0d from %0d pclk cycles after the core reset",
++                         round, status, error, i, delay));
++      end
++      note($sformatf("round %0d: STATUS bit 0 high with clk stopped, read from %0d pclk cycles after the core reset",
++                     round, delay));
++
++      // Run clk and send the frame once bit 0 is low
++      clk_run = 1'b1;
++      send_when_applied(frame, frame + 1);
++      wait_output(frame + 1);
++      @(negedge clk);
++      stop_traffic();
++      note($sformatf("round %0d: frame %0d parsed with BLOCK_SEGMENTS %0d", round, frame, case_block_segments));
++    end
++  endtask
++
 +  // Reset the core alone with clk stopped, and start clk with a frame once STATUS bit 0 is low
 +  task automatic run_handshake_clk_stopped();
 +    logic [31:0] status;
@@ -218,7 +272,7 @@ index 489942d..60bc47e 100644
    // Macros in the order of the BIST mask, with the read bit that a fault sticks
    string bist_macros [12] = '{"dut.u_input.u_hist0.u_macro", "dut.u_input.u_hist1.u_macro",
                                "dut.u_input.u_hist2.u_macro", "dut.u_input.u_hist3.u_macro",
-@@ -1212,6 +1406,18 @@ module bhujia_lzp_tb;
+@@ -1212,6 +1460,18 @@ module bhujia_lzp_tb;
  
    // Main
  
@@ -237,7 +291,7 @@ index 489942d..60bc47e 100644
    initial begin
      $timeformat(-9, 2, " ns", 0);
      if (!$value$plusargs("test=%s", test_name))
-@@ -1231,24 +1437,50 @@ module bhujia_lzp_tb;
+@@ -1231,24 +1491,51 @@ module bhujia_lzp_tb;
      reset_all();
      note("resets released");
  
@@ -292,6 +346,7 @@ index 489942d..60bc47e 100644
 +        "handshake_apb_reset":  run_handshake_apb_reset();
 +        "handshake_core_reset": run_handshake_core_reset();
 +        "handshake_clk_stopped": run_handshake_clk_stopped();
++        "handshake_status_phases": run_handshake_status_phases();
 +        "handshake_short_apb_reset": run_handshake_short_apb_reset();
 +        default:      fail($sformatf("unknown test %s", tests[index]));
 +      endcase
