@@ -357,7 +357,7 @@ EQUIV_BUDGET = 900
 SIGNOFF_CORES = 8
 EARLY_OUT = build/signoff/early
 SIGNOFF_CI_OUT = build/signoff/ci
-TEST_STEPS = model signoff ci-flow equiv early vt xcheck
+TEST_STEPS = model signoff ci-flow equiv early vt xcheck eco
 
 .PHONY: flow-check equiv early test $(addprefix test-,$(TEST_STEPS))
 

@@ -107,7 +107,9 @@ $(ECO_FINAL_GDS): $(ECO_RESULTS)/5_route.odb
 # Views, their checks and the gate-level checks of the ECO, by the release's targets on the ECO's build
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SDC=eco/sdc/func.sdc -o $(abspath $(ECO_FINAL_GDS)) -o $(ECO_FINAL_GDS)
 
+# The release's view target takes the ECO's GDS as old, so the views are removed first to be written again.
 eco-views: $(ECO_FINAL_GDS)
+	rm -f $(ECO_BUILD)/views/*.lib
 	$(ECO_MAKE) views
 	$(ECO_MAKE) mode-views
 
@@ -152,6 +154,42 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco-gate-checks || misses="$$misses gate-checks"; \
 	python3 scripts/check_vt.py $(ECO_FINAL_DEF) || misses="$$misses vt"; \
 	python3 eco/spare_table.py $(ECO_FINAL_DEF) $(ECO_BUILD)/spares.rst || misses="$$misses spares"; \
+	$(MAKE) --no-print-directory eco-metal-trial || misses="$$misses eco-metal-trial"; \
 	if [ -n "$$misses" ]; then echo "eco-signoff: FAIL ($$misses )"; false; else echo "eco-signoff: all passed"; fi
+
+# The ECO's bench and four-state check on the patched sources, for the CI test
+ECO_SIGNOFF_CI_OUT = build/signoff/ci-eco
+
+.PHONY: test-eco
+test-eco: $(ECO_DESIGN)
+	signoff run signoff/bhujia_lzp_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO_SIGNOFF_CI_OUT)
+	$(MAKE) --no-print-directory eco-xcheck
+
+# A metal-only change on the ECO's layout, as a trial of the route stage with every cell held: two identification
+# bits move to their other tie cell, the route stage routes their nets, and every cell and every other wire must
+# stay as it was
+METAL_BUILD = build/eco-metal
+METAL_RESULTS = $(METAL_BUILD)/results/asap7/bhujia_lzp/base
+METAL_BITS = version 1 high manufacturer 0 high
+METAL_NETS = --changed 'id_version\[1\]' --changed 'id_manufacturer\[0\]'
+METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+             WORK_HOME=$(METAL_BUILD) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
+
+.PHONY: eco-metal-trial
+eco-metal-trial: $(ECO_FINAL_GDS)
+	rm -rf $(METAL_BUILD)
+	@mkdir -p $(METAL_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/metal_0.odb
+	cp $(ECO_RESULTS)/eco.sdc $(METAL_RESULTS)/eco.sdc
+	ECO_INPUT=metal_0.odb ECO_OUTPUT=metal_1.odb ECO_SDC=eco.sdc ECO_BITS='$(METAL_BITS)' \
+	  $(METAL_ORFS) run RUN_SCRIPT=eco/retie.tcl RUN_LOG_NAME_STEM=metal_1 > $(METAL_BUILD)/metal_1.log 2>&1 \
+	  || { tail -20 $(METAL_BUILD)/metal_1.log; false; }
+	@grep -E '^(Retie|ECO):' $(METAL_BUILD)/metal_1.log
+	ECO_INPUT=metal_1.odb ECO_OUTPUT=metal_2 ECO_SDC=eco.sdc \
+	  $(METAL_ORFS) run RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=metal_2 > $(METAL_BUILD)/metal_2.log 2>&1 \
+	  || { tail -20 $(METAL_BUILD)/metal_2.log; false; }
+	@grep -E '^(Route|ECO):|DRT-0199' $(METAL_BUILD)/metal_2.log | tail -3
+	ODB_FILE=$(METAL_RESULTS)/metal_2.odb DEF_FILE=$(METAL_BUILD)/metal.def $(WRITE_DEF) > $(METAL_BUILD)/write_def.log
+	python3 eco/compare_layers.py $(ECO_FINAL_DEF) $(METAL_BUILD)/metal.def $(METAL_NETS)
 
 endif

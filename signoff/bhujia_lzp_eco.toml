@@ -188,6 +188,31 @@ except = [
 ]
 reason = "the ECO adds the APB reset synchronizer on clk and the spare flops, each clocked from the nearest clk leaf of the kept tree, and removes the gates of the replaced cones that no longer drive anything (the sweep of eco/patch.tcl prints each one)"
 
+# Targets of the ECO on the frozen figures
+# No released cell may move or change its size. The sweep removes only the 67 gates of the replaced cones. The patch
+# adds about 200 cells, the spares 1% of the placed cells and the identification partners 15. Rerouting stays within
+# 1% of the nets: those of the patch, the spares' ties and the clock leaves they hang on, and the neighbours that the
+# router moves.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 67
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 759
+
 # Planted faults for the project's own checks, on the ECO's layout
 [[fault]]
 name = "scan_chain_order"

@@ -1,0 +1,38 @@
+# Metal-only change of identification bits
+
+source [file join [file dirname [info script]] eco.tcl]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) $::env(ECO_SDC)
+set block [ord::get_db_block]
+
+# Move each named bit's net to the tie cell of the other level beside it
+# ECO_BITS holds field, bit and level triples, such as "version 1 high".
+foreach {field bit level} $::env(ECO_BITS) {
+  set net [$block findNet [eco::db_name "id_${field}\[$bit\]"]]
+  if { $net eq "NULL" } {
+    eco::fail "no identification net id_${field}\[$bit\]"
+  }
+  set prefix "u_id.g_${field}\[$bit\].u_bit"
+  set target [eco::find_inst "$prefix.u_$level"]
+  set pin [expr { $level eq "high" ? "H" : "L" }]
+  if { [[$target findITerm $pin] getNet] eq $net } {
+    eco::fail "id_${field}\[$bit\] is already tied $level"
+  }
+  set source [eco::find_inst "$prefix.u_[expr { $level eq "high" ? "low" : "high" }]"]
+  foreach inst [list $source $target] {
+    $inst setDoNotTouch 0
+  }
+  $net setDoNotTouch 0
+  [$source findITerm [expr { $level eq "high" ? "L" : "H" }]] disconnect
+  [$target findITerm $pin] connect $net
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach inst [list $source $target] {
+    $inst setDoNotTouch 1
+  }
+  $net setDoNotTouch 1
+  puts "Retie: id_${field}\[$bit\] now on [$target getName]"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
