@@ -15,3 +15,19 @@ bhujia_lzp,setup_slack_ns,0.061381
 bhujia_lzp,synth_cells,64613
 bhujia_lzp,timed_endpoints,87775
 bhujia_lzp,wire_length_um,768164
+bhujia_lzp_eco,bench_cycles,134409
+bhujia_lzp_eco,bench_cycles_per_byte,3.28
+bhujia_lzp_eco,bench_frames4k_cycles_per_byte,3.1
+bhujia_lzp_eco,cell_area_um2,10426.1
+bhujia_lzp_eco,core_area_um2,47415
+bhujia_lzp_eco,die_area_um2,48389.2
+bhujia_lzp_eco,excepted_endpoints,1471
+bhujia_lzp_eco,exceptions,36
+bhujia_lzp_eco,hold_slack_ns,0.012211
+bhujia_lzp_eco,max_delays_ns,51.176
+bhujia_lzp_eco,period_ns,1.176
+bhujia_lzp_eco,power_mw,66.4448
+bhujia_lzp_eco,setup_slack_ns,0.061381
+bhujia_lzp_eco,synth_cells,65642
+bhujia_lzp_eco,timed_endpoints,87753
+bhujia_lzp_eco,wire_length_um,770977
