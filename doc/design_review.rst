@@ -230,3 +230,90 @@ Second review
        unload for unknown and random macro contents and two starting states,
        and planted faults on the ``apb_prdata`` multiplexer and in the parse
        datapath found.
+
+Release 1.1
+-----------
+
+These faults and gaps were found in release 1.0 after its hand-off, by cases
+run on its RTL, its layout and its documents. Release 1.1 fixes each of them
+as an ECO on the routed layout of 1.0. The bench runs marked as failing on
+1.0 were run on the RTL of 1.0 with the bench of 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-22
+     - serious
+     - After an odd number of CTRL transfers, ``presetn`` is pulsed alone
+       while the parser is busy. ``cfg_req`` returns to 0 and the resend sets
+       it to 1 again before the core is idle, so the core sees no toggle. It
+       keeps the old ``BLOCK_SEGMENTS`` while CTRL reads 32 and STATUS bit 0
+       reads low.
+     - Either reset clears both ends of the handshake. ``presetn`` reaches
+       ``clk`` through a synchronizer that is held until the APB side has
+       been reset on ``pclk``, so the ``clk`` end never takes a request from
+       before the reset.
+     - ``handshake_apb_reset`` (fails on 1.0). ``handshake_short_apb_reset``,
+       a 0.2 ns pulse of ``presetn`` between two ``pclk`` edges, which failed
+       on a first fix that released the ``clk`` end from ``presetn`` itself.
+   * - DR-23
+     - serious
+     - ``rst_n`` is pulsed alone and STATUS is read at once. Bit 0 reads low
+       for about two ``pclk`` cycles while the core holds the reset value 32,
+       and a frame sent then is parsed with 32.
+     - STATUS bit 0 is high while a transfer is pending, while CTRL waits to
+       be sent, and while the core asks for CTRL after its reset. The
+       ``pclk`` copy of that request is set by the core's reset synchronizer,
+       so it also holds while ``clk`` is stopped.
+     - ``handshake_core_reset`` (fails on 1.0). ``handshake_clk_stopped``,
+       with ``clk`` stopped across the pulse, which failed on a first fix
+       that set the copy from ``rst_n`` itself.
+   * - DR-24
+     - moderate
+     - ``rst_n`` is released before ``presetn`` has been low across two
+       ``pclk`` edges. The core samples the request flop before it is reset,
+       and STATUS bit 0 stays unknown. In silicon the core may apply a random
+       ``BLOCK_SEGMENTS``.
+     - The fix of DR-22 holds the ``clk`` end of the handshake while
+       ``presetn`` is low. The resets may be released in either order.
+     - Four-state check, run ``late pclk`` (fails on 1.0).
+   * - DR-25
+     - minor
+     - The IDCODE's manufacturer field is documented as the chip's to set,
+       but it is a constant in the gates, and nothing tells release 1.1 from
+       1.0.
+     - The manufacturer field and a version field drive from pairs of tie
+       cells, one of each level side by side, that a metal-only change can
+       swap. Release 1.1 is version 1 in the IDCODE and the ID register.
+     - ``apb`` and ``tap_bist`` read 0x4C5A0101 and 0x14C5A001. The ECO's
+       spare stage places each partner beside its bit.
+   * - DR-26
+     - moderate
+     - The layout has no spare cells, so no later fix can be made in metal
+       only.
+     - 37 groups of 20 spare cells near every unit and the port logic, with
+       gates, inverters, buffers, an AO22 as multiplexer and flops, inputs
+       tied and outputs open. The flops hang on the nearest ``clk`` leaf.
+     - Spare table written from the layout. Sign-off of the ECO (frozen clock
+       tree, clock slew, hold at the fast corner) and the clock check.
+   * - DR-27
+     - moderate
+     - Capture mode holds ``test_intest`` high, so the ports' paths into and
+       out of the boundary flops in external test have no timing check.
+     - External test has constraints of its own (``extest.sdc``, capture
+       with ``test_intest`` low), and a check times every port path in that
+       mode at each corner.
+     - ``make extest-paths`` on the layouts of 1.0 and 1.1.
+   * - DR-28
+     - minor
+     - The timing models cover the functional mode only. In external test the
+       outputs' hold differs from the functional model's by up to 2.8 ps.
+     - Models of shift, capture and external test at each corner. The bist
+       mode's constraints equal the functional ones and need no model.
+     - ``make check-modes``: each model at a top and against flat timing.

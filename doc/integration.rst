@@ -13,28 +13,34 @@ interface).
 Views
 -----
 
-=============  =====================================================  ==================================
+=============  =====================================================  ========================================
 view           contents                                               file
-=============  =====================================================  ==================================
+=============  =====================================================  ========================================
 layout         the routed block                                       ``bhujia_lzp.gds``
 abstract       outline, pins and obstructions                         ``bhujia_lzp.lef``
 timing models  Liberty at slow (SS, 0.63 V, 100 C), typical (TT,      ``bhujia_lzp_slow.lib``,
                0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)               ``bhujia_lzp_typical.lib``,
                                                                       ``bhujia_lzp_fast.lib``
+test models    Liberty of the shift, capture and extest modes at      ``modes/bhujia_lzp_<mode>_<corner>.lib``
+               each corner
 netlist        the routed netlist, for gate-level simulation          ``bhujia_lzp.v``
 parasitics     SPEF of each corner                                    ``bhujia_lzp_slow.spef``,
                                                                       ``bhujia_lzp_typical.spef``,
                                                                       ``bhujia_lzp_fast.spef``
-constraints    SDC of each mode (func, shift, capture and bist), as   ``bhujia_lzp_func.sdc``,
-               they stand on the layout                               ``bhujia_lzp_shift.sdc``,
+constraints    SDC of each mode (func, shift, capture, bist and       ``bhujia_lzp_func.sdc``,
+               extest), as they stand on the layout                   ``bhujia_lzp_shift.sdc``,
                                                                       ``bhujia_lzp_capture.sdc``,
-                                                                      ``bhujia_lzp_bist.sdc``
-=============  =====================================================  ==================================
+                                                                      ``bhujia_lzp_bist.sdc``,
+                                                                      ``bhujia_lzp_extest.sdc``
+=============  =====================================================  ========================================
 
-The abstract and the three timing models are committed in ``views/``, so you
-can place and time the block without running the flow. ``make views`` builds
-every view from the final layout into ``build/flow/views/``, the committed
-ones included.
+The abstract, the three timing models and the nine test models of release
+1.1 are committed in ``views/1.1/``, so you can place and time the block
+without running the flow. Those of release 1.0 stay in ``views/``.
+``make eco-views`` builds the views of release 1.1 from the ECO's layout into
+``build/eco/views/``, and the ECO's sign-off (``make eco-signoff``) writes the
+test models into its ``modes/`` folder with ``make check-modes``. For release
+1.0, ``make views`` builds every view into ``build/flow/views/``.
 
 The abstract obstructs the whole outline on M1 to M9. Route nothing over the
 block, and connect its supplies through the bumps (Power).
@@ -64,15 +70,17 @@ itself.
 
 Balance your clock tree with the mean insertion delay below, which runs from
 each clock pin to the clock pins of the block's flops. The earliest and
-latest flop are given in parentheses. The figures are in ps, from
-``make check-clocks`` on the extracted final layout of sign-off 5.
+latest flop are given in parentheses.
+
+The figures are in ps, from ``make check-clocks`` on the extracted final
+layout of release 1.1.
 
 =========  ======================  ======================  ======================
 clock      slow                    typical                 fast
 =========  ======================  ======================  ======================
-``clk``    227.7 (212.9 to 260.8)  178.9 (167.3 to 207.5)  154.1 (143.9 to 180.6)
-``pclk``   113.4 (107.8 to 116.8)  85.6 (81.0 to 88.9)     71.6 (66.9 to 74.8)
-``tck``    77.4 (77.0 to 77.8)     57.4 (57.0 to 57.7)     47.1 (45.9 to 47.4)
+``clk``    227.8 (213.1 to 260.8)  179.0 (167.5 to 207.5)  154.2 (144.1 to 180.6)
+``pclk``   114.7 (109.5 to 118.1)  86.9 (82.8 to 90.1)     72.8 (68.6 to 76.0)
+``tck``    77.5 (77.0 to 77.8)     57.5 (57.1 to 57.8)     47.1 (45.9 to 47.4)
 =========  ======================  ======================  ======================
 
 The timing models were written with propagated clocks, so their setup, hold
@@ -81,10 +89,14 @@ block. Time the block with a model as it is, with no latency added at its
 clock pins. The insertion delay above is for balancing only.
 
 Take the budget of ``rst_n`` from the SDC and the netlist, not from a model.
+
 At ``rst_n`` the models read 149 to 217 ps more slack than flat timing,
 because they fold the reset synchronizer's clock insertion into a setup arc
-against ``clk``. Every other port of a model agrees with flat timing within
-1.7 ps.
+against ``clk``.
+
+Every data port of the functional model and of each test model agrees with
+flat timing within 1.7 ps at each corner (``make check-views`` and ``make
+check-modes`` on the layout of release 1.1).
 
 Power
 -----
@@ -96,13 +108,13 @@ bumps on the outline. Each bump lands on the nearest crossing of an M8 and an
 M9 strap of its own net. Below the M8 and M9 mesh, the grid has M5 and M6
 straps and M1 and M2 rails. The abstract shows VDD and VSS as the M9 straps.
 
-The figures below come from sign-off 5.
+The figures below come from the sign-off of release 1.1.
 
 ===================================================  ==========  =================
 figure                                               value       limit
 ===================================================  ==========  =================
-power on the workload, typical corner                66.3 mW
-static drop at the workload power, 10.9 mV          1.55%       2.4% of the supply
+power on the workload, typical corner                66.4 mW
+static drop at the workload power, 10.9 mV           1.55%       2.4% of the supply
 ===================================================  ==========  =================
 
 Resets
@@ -110,20 +122,23 @@ Resets
 
 Each reset may be asserted at any time, with or without its clock running,
 and the ready and valid outputs behind it fall at once. Hold each reset low
-at least as long as the interface description gives (Resets). At power-up
-that also keeps ``rst_n`` low until ``presetn`` has taken effect, so drive
-the two from a reset controller that can order them. After the release, run
-each clock for at least three cycles before the first access.
+at least as long as the interface description gives (Resets). The resets may
+be applied and released in either order, so they need no controller that
+orders them. After the release, run each clock for at least three cycles
+before the first access.
 
 Bring-up
 --------
 
 1. Start ``clk``, ``pclk`` and ``tck``, and release ``presetn``, ``rst_n``
-   and ``trst_n``.
+   and ``trst_n`` in any order.
 2. Write CTRL with the block size in segments, and wait until STATUS bit 0
-   is low.
+   is low. The core then uses the value in CTRL.
 3. Start the match finder and the entropy coder. Every frame is parsed with
    the CTRL value that was applied before its first byte.
+
+After any later reset, wait again until STATUS bit 0 is low before you send
+a frame that depends on CTRL.
 
 In functional operation hold ``test_mode``, ``test_intest`` and ``scan_en``
 low.
@@ -178,6 +193,28 @@ inputs) captures 1. In external test the input boundary flops capture the
 ports and the stream output boundary flops capture 1. Hold the functional
 inputs at known values during capture.
 
+External test is timed in the extest mode (``flow/sdc/extest.sdc``), which
+is capture with ``test_intest`` low. ``make extest-paths`` checks the setup
+and hold of every path from a port to a boundary flop and from a boundary
+flop to a port at each corner, on the extracted layout.
+
+=====================================  ==========  ==========
+figure, on the layout of release 1.1   value       corner
+=====================================  ==========  ==========
+paths in each direction                360         each
+worst setup slack                      +151.3 ps   slow
+worst hold slack                       +13.4 ps    fast
+=====================================  ==========  ==========
+
+To time a test mode at your top, take that mode's model (Views). The shift
+and capture models have the same arcs, and none on the functional inputs.
+The bist mode needs no model of its own, since its constraints at the
+hand-off equal the functional ones.
+
+Time external test with the extest model, because the functional model was
+optimistic at output hold in external test by up to 2.8 ps on the layout of
+release 1.0.
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -188,15 +225,16 @@ long and captures ``0001``.
 ===============  ======  ====  =================================================================
 instruction      code    bits  data register
 ===============  ======  ====  =================================================================
-IDCODE           0001    32    ``0x04C5A001``, selected after reset
+IDCODE           0001    32    ``0x14C5A001``, selected after reset
 BIST_CTRL        1000    13    bit 0 start, bits 12:1 macro enables
 BIST_STATUS      1001    14    bit 0 done, bit 1 any fail, bits 13:2 fail of each macro
 BYPASS           1111    1     every other code too
 ===============  ======  ====  =================================================================
 
-IDCODE ``0x04C5A001`` holds version 0, part number ``0x4C5A`` and a
-manufacturer field of zero. The memory BIST description (Memory BIST),
-written from the layout, gives the macro of each enable and fail bit.
+IDCODE ``0x14C5A001`` holds version 1, part number ``0x4C5A`` and a
+manufacturer field of zero (Identification). The memory BIST description
+(Memory BIST), written from the layout, gives the macro of each enable and
+fail bit.
 
 1. Hold ``test_mode``, ``test_intest`` and ``scan_en`` low, run ``clk`` at
    850 MHz and release ``trst_n``. Reset the core with ``rst_n`` and send no
@@ -218,6 +256,66 @@ BIST_STATUS scanned every 0.8 us, done was read 25.5 us after the start.
 BIST_STATUS reads zero from a start until that run is done, and its fail bits
 hold until the next start. The engine takes a start only while the parser is
 idle. A start that it does not take leaves BIST_STATUS at zero.
+
+Metal-only changes
+------------------
+
+The layout of release 1.1 can take a later fix in its metal layers alone.
+The identification bits can be tied the other way, and spare cells lie
+among the logic.
+
+Identification
+~~~~~~~~~~~~~~
+
+The manufacturer field of IDCODE and the version field of IDCODE and ID are
+driven from named tie cells. Each bit has a pair of cells side by side,
+``u_high`` (``TIEHIx1_ASAP7_75t_R``, pin H) and ``u_low``
+(``TIELOx1_ASAP7_75t_R``, pin L), and its net connects to exactly one cell of
+the pair.
+
+================================  =======  ======================  ===================  ==========================
+pair                              ``K``    net                     bits                 tie in release 1.1
+================================  =======  ======================  ===================  ==========================
+``u_id.g_manufacturer[K].u_bit``  0 to 10  ``id_manufacturer[K]``  IDCODE ``K + 1``     ``u_low``
+``u_id.g_version[K].u_bit``       0 to 3   ``id_version[K]``       IDCODE ``28 + K``,   ``u_high`` for ``K = 0``,
+                                                                   ID ``K``             ``u_low`` for 1 to 3
+================================  =======  ======================  ===================  ==========================
+
+The cells and their nets are dont_touch. To change a bit:
+
+1. Clear dont_touch on the pair and on the net.
+2. Move the net from the output pin of its cell to that of the other cell,
+   and delete the net's wiring.
+3. Run the ECO route stage (``eco/route.tcl``). It routes every net that has
+   no wire, and refills nothing when no site was freed.
+4. Write the views again, as ``make eco-views`` does.
+
+The placement and every other wire stay as they are. ``make eco-metal-trial``
+does this for two bits on a copy of the layout, with ``eco/retie.tcl`` for
+the first two steps, and checks that every cell, fill included, and every
+other net are unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout of release 1.1 holds 740 spare cells in 37 groups of 20, which
+is 1.01% of its 73,085 placed standard cells. The groups are placed where
+the logic sits, near every unit and the port logic, and every logic cell has
+a group within 48.5 um (16.3 um at the median). Every group holds the same
+cells, which the table below counts by kind. The library has no
+multiplexer, so use an AO22x1 with an inverter as one.
+
+The TIELOx1 of a group ties every input of its cells, and their outputs are
+left open. Every spare cell and its tie net are dont_touch. Each spare flop
+is clocked from the nearest ``clk`` leaf net of the tree, which was not
+rebuilt. A spare is named ``spare_<unit>_<n>_<kind>_<i>``. The table is
+written from the layout by ``eco/spare_table.py`` (``make spares``).
+
+.. include:: generated/spares.rst
+
+To fix the logic in metal only, map the change onto named spares, leave each
+gate that it replaces in place with its inputs tied, and run the route and
+view steps as for an identification bit.
 
 Estimates
 ---------

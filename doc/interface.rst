@@ -131,10 +131,11 @@ valid with ``apb_pready``.
 =========  ===========  ====  ==========  ==================================================
 address    name         kind  reset       contents
 =========  ===========  ====  ==========  ==================================================
-0x000      ID           RO    0x4C5A0100  block identifier
+0x000      ID           RO    0x4C5A0101  bits 31:8 block code ``0x4C5A01``, bits 7:4 zero,
+                                          bits 3:0 version
 0x004      CTRL         RW    32          bits 5:0 ``BLOCK_SEGMENTS``, 1 to 32
-0x008      STATUS       RO    --          bit 0 configuration transfer pending, bit 1 parser
-                                          idle, bit 2 snapshot pending
+0x008      STATUS       RO    --          bit 0 CTRL not yet applied, bit 1 parser idle,
+                                          bit 2 snapshot pending
 0x00C      SNAPSHOT     WO    --          writing 1 to bit 0 copies every counter
 0x010      BYTES        RO    0           bytes accepted
 0x014      SEQUENCES    RO    0           sequence beats sent
@@ -143,6 +144,9 @@ address    name         kind  reset       contents
 0x020      CLIPPED      RO    0           candidate lengths clipped at the frame end
 0x024      CYCLES       RO    0           core cycles with the parser busy
 =========  ===========  ====  ==========  ==================================================
+
+The ID version is 1 in release 1.1. It was 0 in release 1.0, whose ID read
+``0x4C5A0100``.
 
 Counter registers return the last snapshot. They count on ``clk``, wrap at
 2^32 and are cleared by ``rst_n``. A write to CTRL with ``apb_pstrb[0]`` low
@@ -155,8 +159,11 @@ because the snapshot may be changing.
 
 A new ``BLOCK_SEGMENTS`` reaches the core by a handshake and is applied only
 while the parser is idle, so a frame is parsed with one value throughout.
-STATUS bit 0 is high until it has been applied. Send no frame that must use
-the new value before that bit is low.
+STATUS bit 0 is high from a CTRL write, or from an assertion of ``rst_n``
+or ``presetn``, until the core has applied the current value of CTRL. Once
+the bit reads low, the core uses that value, whichever reset was pulsed and
+at whatever time. Send no frame that must use a new value before the bit is
+low.
 
 TAP
 ---
@@ -167,13 +174,16 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 ===========  =========  =====  ==================================================
 instruction  code       bits   data register
 ===========  =========  =====  ==================================================
-IDCODE       0001       32     ``0x04C5A001`` (reset instruction)
+IDCODE       0001       32     ``0x14C5A001`` (reset instruction)
 BIST_CTRL    1000       13     bit 0 start, bits 12:1 macro enables
 BIST_STATUS  1001       14     bit 0 done, bit 1 any fail, bits 13:2 fail per macro
 BYPASS       1111       1      every other code too
 ===========  =========  =====  ==================================================
 
-The IDCODE's manufacturer field is zero, for the chip to set. Update-DR of
+IDCODE holds the version in bits 31:28 (1 in release 1.1), the part number
+``0x4C5A`` in bits 27:12, the manufacturer field in bits 11:1 and a 1 in
+bit 0. The manufacturer field is zero as delivered, for the chip to set to
+its JEDEC code (Bhujia-LZP integration guide, Identification). Update-DR of
 BIST_CTRL with bit 0 set starts the March C- test of the enabled macros.
 Run it only while the parser is idle, and reset the core afterwards. The
 macro bits are, from bit 0: the four history banks, the two candidate banks,
@@ -206,7 +216,10 @@ Resets
 
 Each reset is asserted asynchronously. ``rst_n`` and ``presetn`` are
 released on their own clocks through two-flop synchronizers, and ``trst_n``
-resets the TAP directly.
+resets the TAP directly. ``presetn`` also reaches ``clk`` through a second
+two-flop synchronizer, which resets the ``clk`` end of the configuration
+handshake and is held until the APB side has been reset on ``pclk``.
+``rst_n`` and ``presetn`` may be applied and released in either order.
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +230,14 @@ resets the TAP directly.
    * - ``rst_n``
      - ``s_byte_tready``, ``s_cand_ready`` and ``m_seq_tvalid`` fall at once.
        Frames in progress and queued sequences are lost. The counters and the
-       core's copy of ``BLOCK_SEGMENTS`` return to their reset values, and the
-       APB side sends CTRL again. APB and TAP keep working.
+       core's copy of ``BLOCK_SEGMENTS`` return to their reset values. STATUS
+       bit 0 is high from the assertion, also while ``clk`` is stopped, until
+       the core has applied CTRL again. APB and TAP keep working.
    * - ``presetn``
      - ``apb_pready`` falls at once. APB registers return to their reset
-       values, and the APB side then sends CTRL again, which the core applies
-       once it is idle. A frame in progress keeps its configuration.
+       values, and STATUS bit 0 is high until the core has applied CTRL's
+       reset value, which it does once it is idle. A frame in progress keeps
+       its configuration.
    * - ``trst_n``
      - The TAP returns to Test-Logic-Reset with IDCODE selected. A running
        BIST completes. The core and APB are unaffected.
@@ -230,15 +245,15 @@ resets the TAP directly.
 No port accepts a transfer while the logic behind it is in reset. In the
 first cycle after a reset ends, a port may accept a transfer.
 
-A falling edge of ``rst_n`` or ``presetn`` clears its synchronizer at once,
-and a falling edge of ``trst_n`` clears the TAP at once, with no clock
-running. The synchronizer output stays low up to the second rising edge of
-its clock after the release, and the logic behind it is reset at every rising
-edge while it is low, so a later pulse of any length resets the domain once
-the clock runs. A reset that is low from power-up has no falling edge, and in
-a four-state simulation only a rising edge of its clock during the assertion
-clears the synchronizer or the TAP. Each reset must therefore be held low for
-at least this long:
+A falling edge of ``rst_n`` or ``presetn`` clears the synchronizers that it
+drives at once, and a falling edge of ``trst_n`` clears the TAP at once,
+with no clock running. A synchronizer output stays low up to the second
+rising edge of its clock after its release, and the logic behind it is reset
+at every rising edge while it is low, so a later pulse of any length resets
+the domain once the clock runs. A reset that is low from power-up has no
+falling edge, and in a four-state simulation only a rising edge of its clock
+during the assertion clears the synchronizer or the TAP. Each reset must
+therefore be held low for at least this long:
 
 =============  ===============================  ====================================================
 reset          shortest assertion               logic out of reset
@@ -251,13 +266,8 @@ reset          shortest assertion               logic out of reset
                ``tck``                          rising edge of ``tck``
 =============  ===============================  ====================================================
 
-At power-up, also hold ``rst_n`` low until ``presetn`` has been low across
-two rising edges of ``pclk``. The first edge clears the APB reset
-synchronizer and the second resets the configuration and snapshot request
-flops, which the core samples once it leaves reset. Released earlier, the core
-takes an unknown request. In a four-state simulation STATUS bit 0 then stays
-unknown until the next assertion of ``rst_n``, and in silicon the core may
-apply a random ``BLOCK_SEGMENTS`` until the APB side sends CTRL again.
+After ``presetn``, the ``clk`` end of the configuration handshake leaves
+reset at the second rising edge of ``clk`` after the APB side has.
 
 Hold ``tap_tms`` high while ``trst_n`` is released, so that the TAP stays in
 Test-Logic-Reset whatever the release time.

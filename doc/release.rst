@@ -1,63 +1,152 @@
-Bhujia-LZP release 1.0
-======================
+Bhujia-LZP releases
+===================
 
-Release 1.0 is the first hand-off of Bhujia-LZP to chip integration: the
-routed block at 850 MHz in ASAP7, its views, and the descriptions that the
-chip needs to place, clock, power and test it. The RTL is that of commit
-``3853d0e``. The release is the commit on which the release run ran, which
-its record (``runs/release-1.0.rst``) and the README name.
+Release 1.1 is the current hand-off of Bhujia-LZP to chip integration. It is
+release 1.0's routed block with a functional ECO, so the placement, the clock
+tree and the routing of 1.0 are kept, and only the changed logic, the spare
+cells and their wires are new. The release is the commit on which the
+release run ran, which its record (``runs/release-1.1.rst``) and the README
+name.
 
-Verdict
--------
+Release 1.1
+-----------
 
-The release run is ``make signoff SIGNOFF_ARGS=--release`` from a clean
-checkout: the whole layout rebuilt, the whole sign-off with the release bars,
-under which nothing may be open and the figures are judged against
-``runs/signoff.csv``, the slow planted faults included, and every own check.
-Its verdict is recorded in ``runs/release-1.0.rst``. The layout is that of
-sign-off 5, which passed with the same flow (``runs/signoff-5.rst``).
+What changed
+~~~~~~~~~~~~
+
+The ECO fixes the configuration handshake and the reset order, makes the
+identification fields programmable in metal, and adds spare cells. Each
+change has a row in the design review (Bhujia-LZP design review, Release
+1.1).
+
+* Either reset now clears both ends of the configuration handshake, and
+  STATUS bit 0 stays high after either reset until the core has applied
+  CTRL. Once the bit reads low, the core uses CTRL's current value.
+* ``rst_n`` and ``presetn`` may be released in either order.
+* The manufacturer field of IDCODE and a version field in IDCODE and the ID
+  register come from pairs of tie cells. Release 1.1 reads version 1: ID
+  ``0x4C5A0101`` and IDCODE ``0x14C5A001``.
+* 740 spare cells in 37 groups lie among the logic, for a later fix in
+  metal only.
+* External test is timed (``make extest-paths``), and the test modes have
+  timing models of their own (``make check-modes``).
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The RTL, tests, constraints and flow scripts of release 1.0 are unchanged,
+so ``make gds`` still rebuilds the database of 1.0. The ECO's RTL and test
+changes are the patches ``eco/rtl.patch`` and ``eco/tests.patch``, which
+``make eco-src`` applies to a copy of the sources in ``build/eco/src``. The
+ECO itself is a sequence of stages on the final database of 1.0, each of
+which saves its database:
+
+==============  ===================  ==================================================================
+stage           script               what it does
+==============  ===================  ==================================================================
+patch           ``eco/patch.tcl``    removes the fill, patches in the fan-in cones of the changed
+                                     register inputs from the synthesized patched RTL, and sweeps
+                                     the gates that drive nothing
+spares          ``eco/spares.tcl``   adds the spare groups and the identification partners
+place           ``eco/place.tcl``    legalizes the new cells with every released cell locked
+repair          ``eco/repair.tcl``   repairs slew and timing with the released cells and nets held
+route           ``eco/route.tcl``    routes the nets without wires incrementally, then in detail,
+                                     and refills
+final           the flow             final report, DEF, GDS and netlist
+==============  ===================  ==================================================================
+
+``eco/cone_patch.py`` finds the register inputs whose function changed by
+simulating the synthesized netlists of 1.0 and 1.1 with equal values at
+every register, port and macro output. The route stage serves a later
+metal-only change as it is, because it routes only the nets that have lost
+their wires.
+
+The ECO has its own sign-off configuration (``signoff/bhujia_lzp_eco.toml``)
+with the same limits as the block's, its own constraints per mode
+(``eco/sdc/``), and a frozen table against the final layout of 1.0.
+
+=====================  =========================================================
+command                what it does
+=====================  =========================================================
+``make gds views``     release 1.0's layout and views in ``build/flow/``
+``make eco-gds``       release 1.1's layout in ``build/eco/``, after 1.0's
+``make eco-views``     release 1.1's views in ``build/eco/views/``
+``make eco-handoff``   copies 1.1's abstract and models into ``views/1.1/``
+``make eco-signoff``   sign-off of 1.1 and every own check on its layout
+``make signoff``       both releases from a clean build folder, each signed off
+=====================  =========================================================
+
+What was kept
+~~~~~~~~~~~~~
+
+The sign-off compares the final layout of 1.1 with that of 1.0 and holds the
+pins, their order on the edges, the outline, the placement and the clock
+tree. The only exceptions are the cells that the sweep removed and the new
+sinks of the clock tree: the APB reset synchronizer on ``clk`` and the spare
+flops. No released cell moved or changed its size.
+
+==========================  =========  =======================================
+figure                      1.1        bound
+==========================  =========  =======================================
+cells added                 946        1,000
+cells removed               67         67, the gates of the replaced cones
+cells resized               0          0
+cells moved                 0          0
+nets rerouted               633        759, 1% of the nets
+==========================  =========  =======================================
+
+Timing, power and drop moved little. Setup slack is +61.4 ps at the slow
+corner as in 1.0. Hold slack at the fast corner is +12.2 ps against 12.0,
+and at the slow corner +28.7 ps against 32.3, since the spare flops load the
+``clk`` leaves that they hang on. Power on the workload is 66.4 mW against
+66.3, and the static drop 1.55% in both.
 
 Views
------
+~~~~~
 
-=============================  =========  =============================================
-view                           where      how it is built
-=============================  =========  =============================================
-abstract (LEF)                 views/     ``make views``, copied by ``make handoff``
-timing models, slow, typical   views/     ``make views``, one session a corner, copied
-and fast (Liberty)                        by ``make handoff``
-GDS, netlist                   build      ``make views``
-SPEF, slow, typical and fast   build      ``make views``
-SDC of func, shift, capture    build      ``make views``, one session a mode
-and bist
-scan chain description         doc/       written from the placed layout by
-                               generated  ``scripts/scan_chains.py``
-BIST description               doc/       written from the placed layout by
-                               generated  ``scripts/bist_map.py``
-pin table                      doc/       written from the abstract by
-                               generated  ``scripts/pin_table.py``
-=============================  =========  =============================================
+=============================  ================  =============================================
+view                           where             how it is built
+=============================  ================  =============================================
+abstract (LEF)                 views/1.1/        ``make eco-views``, copied by ``make
+                                                 eco-handoff``
+functional timing models,      views/1.1/        ``make eco-views``, one session a corner
+slow, typical and fast
+test-mode timing models        views/1.1/modes/  ``make eco-views``, one session a mode and
+(shift, capture, extest)                         corner
+GDS, netlist, SPEF, SDC        build             ``make eco-views``
+spare cell table               doc/generated     written from the layout by
+                                                 ``eco/spare_table.py``
+=============================  ================  =============================================
 
-Sign-off compares the committed abstract and models with the ones that the
-run rebuilds. ``make signoff`` builds every view from a clean build folder.
-You use them as the integration guide (Bhujia-LZP integration guide)
-describes.
+The scan chains, the BIST description and the pins are those of release
+1.0, since the ECO adds no scan flop, macro or pin. You use the views as the
+integration guide (Bhujia-LZP integration guide) describes.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The fakeram views of the twelve macros have one typical Liberty corner and
   no layout. Timing through the macros, their power and the drop inside them
   are estimates (Bhujia-LZP integration guide, Estimates).
-* The timing models cover the functional mode. Take the test modes from the
-  SDC of each mode on the netlist and SPEF.
 * At ``rst_n`` the models read 149 to 217 ps more slack than flat timing, so
   a reset budget must not be taken from them.
-* No test mode times external test, so the input ports' paths in external
-  test are not timed.
 * The shortest reset assertions are four-state figures, and the one for
   ``trst_n`` comes from the RTL alone.
-* The global route clears with little room. A change to the netlist or the
-  floorplan may bring a few overflowing edges back.
+* The spare flops add load to the ``clk`` leaves that they hang on, and the
+  router rerouted those leaves. Hold at the fast corner fell by up to a few
+  picoseconds on the flops of those leaves.
 * Seven mutants survive the bench, each for a reason given in the README,
   and the other weaknesses listed there stand.
+
+Release 1.0
+-----------
+
+Release 1.0 was the first hand-off: the routed block at 850 MHz in ASAP7
+with its views. Its release run (``make signoff SIGNOFF_ARGS=--release`` on
+commit ``adb9177``, ``runs/release-1.0.rst``) ended in SIGNOFF PASS under
+the release bars. Its views stay in ``views/``, built by ``make views`` and
+copied by ``make handoff``, and ``make signoff`` rebuilds and signs it off
+before the ECO. Its interface differs from 1.1's in the ID register
+(``0x4C5A0100``), the IDCODE (``0x04C5A001``), the handshake faults that
+1.1 fixes, and the reset order that it required (``rst_n`` held low until
+``presetn`` had been low across two rising edges of ``pclk``).

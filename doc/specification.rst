@@ -209,6 +209,8 @@ price builder    ``lzp_price``      histograms, ``LG``, literal price table, cod
 traceback        ``lzp_trace``      back-pointer store, walk, code counts,
                                     sequence egress
 configuration    ``lzp_apb``        APB registers, counters, crossings
+identification   ``lzp_id``         a pair of tie cells for each version and
+                                    manufacturer bit
 test             ``lzp_tap``,       TAP controller and data registers, March C-
                  ``lzp_mbist``      engine for the twelve macros
 ===============  =================  ===============================================
@@ -338,6 +340,14 @@ moves from ``tck`` to ``clk`` by a toggle through a synchronizer. BIST
 results are static once done, and the TAP captures them only after it has
 seen done through a synchronizer.
 
+The ``clk`` end of the handshake, its request synchronizers and acknowledge
+flops, is reset by either reset, so both ends restart together. ``presetn``
+reaches ``clk`` for this through a two-flop synchronizer
+(``u_apb_reset_clk_sync``) whose reset is held until the APB side has been
+reset on ``pclk``, so the ``clk`` end never takes a request from before the
+reset. The core's request for CTRL after its own reset is set from the
+core's reset synchronizer, also while ``clk`` is stopped.
+
 ``rst_n`` and ``presetn`` are asserted asynchronously and released
 synchronously by a non-scan synchronizer in their own domain, whose output
 is the domain's reset-released flag and the synchronous reset of the
@@ -350,7 +360,7 @@ IEEE 1149.1 asks.
 
 What a reset of one domain does to the others is given in the interface
 description (Resets). After ``rst_n`` the core uses ``BLOCK_SEGMENTS = 32``
-until the APB side has sent CTRL again.
+until it has applied CTRL again.
 
 Test
 ----
@@ -373,8 +383,8 @@ so every flop must capture the same value in every good parser.
   returns its registered write data XORed with its registered address in
   place of the macro's output. The TAP is held in Test-Logic-Reset by
   ``trst_n``, so its outputs into the core are constant.
-* The synchronizers, the TAP controller and its registers stay off the
-  chains.
+* The synchronizers, the spare flops, and the TAP controller and its
+  registers stay off the chains.
 * Every chain begins and ends on a ``clk`` flop. The ``pclk`` flops sit
   inside chains, with a lockup latch at each change of clock. The ASAP7 scan
   flop has only an inverted output, so each chain's inversion parity is
@@ -450,3 +460,6 @@ from bumps at a 50 um pitch for each rail. VSS bumps lie at multiples of
 both directions, each on the nearest M8 and M9 crossing of its own net. The
 repeat-state file, which draws about four times the current density of any
 other macro, has M5 straps at 1.08 um over it.
+
+Spare cells lie in 37 groups among the logic, near every unit and the port
+logic (Bhujia-LZP integration guide, Spare cells).

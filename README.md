@@ -9,69 +9,75 @@ and an IEEE 1149.1 TAP.
 
 ![Final layout: outline, macros, cell density and pins](doc/layout.png)
 
-The picture shows the final layout without its wires, drawn by `make
-picture`. The routed layout is in `runs/signoff-5-routed.png`.
+The picture shows the final layout of release 1.0 without its wires, drawn
+by `make picture`. Release 1.1 keeps that placement and adds only the changed
+logic and 740 spare cells. The routed layout is in
+`runs/signoff-5-routed.png`.
 
-**Status: signed off.** Sign-off 5 (`make signoff`, `runs/signoff-5.rst`)
-rebuilt the layout from a clean checkout with the fixed outline and a global
-route without overflow, and ended in SIGNOFF PASS with 30 checks passed and
-every own check passed.
+**Status: signed off.** Release 1.1 is a functional ECO on the routed layout
+of release 1.0 (`doc/release.rst`): it fixes the configuration handshake and
+the reset order, makes the identification fields programmable in metal, adds
+spare cells, times external test and models the test modes. `make signoff`
+rebuilds release 1.0 from a clean checkout, signs it off, then applies the ECO
+and signs that off under its own configuration (`signoff/bhujia_lzp_eco.toml`),
+with a frozen table that holds the pins, outline, placement and clock tree of
+1.0. The ECO's bring-up, with the failures that its sign-off found and their
+fixes, is in `runs/eco-1.rst`, and its release run in `runs/release-1.1.rst`.
 
-**Release 1.0 is commit `adb9177`**, the hand-off of that layout with its
-views (`doc/release.rst`). Its release run (`make signoff
-SIGNOFF_ARGS=--release` from a clean checkout, `runs/release-1.0.rst`) ended
-in SIGNOFF PASS under the release bars, with nothing open, the figures equal
-to `runs/signoff.csv`, all seven planted faults caught and every own check
-passed. Closed: the outline, the global route, the capture of both clock
-domains and its test, the views and the integration guide. Open: the figures
-that rest on the fakeram views, and the weaknesses below.
+**Release 1.0 is commit `adb9177`**, whose release run (`runs/release-1.0.rst`)
+ended in SIGNOFF PASS under the release bars. Its views stay in `views/`.
 
 ## Targets and results
 
-Figures come from the final layout of sign-off 5 (`make signoff
-SIGNOFF_ARGS=--record` at commit `16a1804`, `runs/signoff-5.rst`)
-unless the run column names another. Run records are in `runs/`.
+Figures come from the final layout of release 1.1 and its sign-off (`make
+eco-signoff SIGNOFF_ARGS=--record`, `runs/eco-1.rst`) unless the run column
+names another. Release 1.0's figures are in `runs/signoff-5.rst`. Run records
+are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.176 ns | setup slack +61.4 ps (+284.4 typical, +349.8 fast) in func, capture and bist | signoff-5 |
-| hold, every corner | 8 ps uncertainty | hold slack +32.3 / +23.1 / +12.0 ps (SS / TT / FF), every mode | signoff-5 |
-| timing checks in every mode and corner | no negative slack | 96 of 96 items pass | signoff-5 |
-| die area (goal) | 48,500 um2 | 48,389 um2: core 278.7 x 170.1 um, die 280.9 x 172.3 um | signoff-5 |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.176 ns | setup slack +61.4 ps (+284.3 typical, +350.0 fast) in func, capture and bist | eco-1 |
+| hold, every corner | 8 ps uncertainty | hold slack +28.7 / +19.9 / +12.2 ps (SS / TT / FF), every mode | eco-1 |
+| timing checks in every mode and corner | no negative slack | 96 of 96 items pass | eco-1 |
+| frozen against release 1.0 | pins, outline, placement, clock tree | kept; 946 cells added, 67 removed, 0 moved or resized, 633 nets rerouted | eco-1 |
+| die area (goal) | 48,500 um2 | 48,389 um2: core 278.7 x 170.1 um, die 280.9 x 172.3 um | eco-1 |
 | outline | about 1.6:1 at 52% | 1.64:1, 52.0% at the start | `make check` |
 | global route | no overflow | 3 edges over after the first route, none after the repair | `runs/closure-route.rst` |
 | core clock insertion delay | 350 ps | 260.8 ps slow, 207.5 typical, 180.6 fast | `make check-clocks` |
-| core clock skew | 80 ps | 47.9 ps slow, 40.2 typical, 36.7 fast | `make check-clocks` |
-| timing models against flat timing | 5 ps a port | within 1.7 ps on every data port at each corner | `make check-views` |
-| SLVT share | 35% of instances | 6.02% | `scripts/check_vt.py` on the final DEF |
+| core clock skew | 80 ps | 47.7 ps slow, 40.0 typical, 36.5 fast | `make check-clocks` |
+| timing models against flat timing | 5 ps a port | within 1.7 ps on every data port at each corner, in func, shift, capture and external test | `make check-views`, `make check-modes` |
+| external test, ports to boundary flops | no negative slack | 360 paths a side, setup +151.3 ps (slow), hold +13.4 ps (fast) | `make extest-paths` |
+| spare cells | about 1% of the cells | 740 in 37 groups, 1.01%, each logic cell within 48.5 um of a group | `make spares` |
+| metal-only change on the layout | every cell and other wire kept | two identification bits moved, 0 other nets changed | `make eco-metal-trial` |
+| SLVT share | 35% of instances | 5.94% | `scripts/check_vt.py` on the final DEF |
 | internal chains | within two flops | 16 chains of 626 to 627 flops, boundary chain of 357, 8 lockup latches | `make check` |
 | scan shift through all 17 chains | pattern returns | PASS | `make scan-sim` |
 | capture of all 17 chains, clk then pclk | no unknown bit, constants and faults seen | PASS, 8 scenarios of 128 patterns | `make capture-sim` |
 | BIST on the routed netlist through the TAP | no fail, a planted fault found | PASS | `make bist-sim` |
-| no unknown control output after reset | none | PASS, 18,842 checks in each of 2 runs | `make xcheck` |
-| static IR drop at workload power | 2.4% | 1.55% (VDD), 10.9 mV | signoff-5 (fakeram power is an estimate) |
-| DRC, LVS, routing | clean | 0 DRC, LVS pass, 0 router violations | signoff-5 |
+| no unknown control output after reset, resets in either order | none | PASS in 3 runs (the last releases `rst_n` before `pclk` starts) | `make eco-xcheck` |
+| static IR drop at workload power | 2.4% | 1.55% (VSS), 10.9 mV | eco-1 (fakeram power is an estimate) |
+| DRC, LVS, routing | clean | 0 DRC, LVS pass, 0 router violations | eco-1 |
 | throughput, sustained workload | 4.0 cycles per byte | 3.28 | bench `test=workload` |
 | throughput, back-to-back 4 KiB frames | 4.0 cycles per byte | 3.10 | bench `test=frames4k` |
-| coverage | 90% lines and branches | 97.7% lines, 96.5% branches | signoff-5 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff-5 |
-| synthesized cells | about 65,000 | 64,613 (65,240 at RTL freeze) at `LANES = 2` | signoff-5 |
-| power on the workload | | 66.3 mW (macros at their Liberty typical, an estimate) | signoff-5 |
+| coverage | 90% lines and branches | 97.8% lines, 96.7% branches | eco-1 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | eco-1 |
+| synthesized cells | about 65,000 | 65,642 (64,613 in release 1.0) at `LANES = 2` | eco-1 |
+| power on the workload | | 66.4 mW (macros at their Liberty typical, an estimate) | eco-1 |
 
 The block's first size estimate of about 50,000 cells was corrected to about
 65,000, since `LANES = 2` is the smallest lane count and meets the
 throughput (Bhujia-LZP specification, Sizes and margins).
 
-The RTL was last changed at commit `3853d0e`, which makes the APB input
-flops capture ones in internal test, as every other input boundary flop does.
-A later RTL change needs a reason from a report, a review or a failing test.
+The RTL of release 1.0 was last changed at commit `3853d0e`. Release 1.1
+changes it only through `eco/rtl.patch`, each change with a row in the design
+review (Bhujia-LZP design review, Release 1.1).
 
 ## Open items
 
 * Figures that involve the SRAMs rest on the fakeram views, which have one
   typical Liberty corner (with a 10% derate) and no layout, and are
   estimates.
-* Fast-corner hold margin is 12.0 ps, above the 8 ps uncertainty but small.
+* Fast-corner hold margin is 12.2 ps, above the 8 ps uncertainty but small.
 * Nothing is listed in `signoff/pending`.
 
 ## Known weaknesses
@@ -94,18 +100,23 @@ observe:
 Other weaknesses, not mended:
 
 * Production test. The capture simulation runs without delays, so its clk
-  step checks logic, not timing. Its fault on the `apb_prdata` multiplexer
-  is seen in 22 of 128 random patterns, so another seed or chain order could
-  miss it. No test mode times external test: capture mode holds
-  `test_intest` high, so the input ports' paths in external test are not
-  timed.
-* Timing models. They are written for the functional mode only. The shift,
-  capture and bist constraints of the views were read back once but not
-  compared with flat timing. At `rst_n` the model reads 149 to 217 ps more
-  slack than flat timing, because it folds the reset synchronizer's clock
-  insertion into a setup arc, so a reset budget must not be taken from it.
+  step checks logic, not timing. Its fault site on the `apb_prdata`
+  multiplexer is seen in 82 of 128 random patterns on the layout of release
+  1.1 (22 of 128 on 1.0), so another seed or chain order could miss it.
+* Timing models. At `rst_n` the models read 149 to 217 ps more slack than
+  flat timing, because they fold the reset synchronizer's clock insertion
+  into a setup arc, so a reset budget must not be taken from them.
   Constraints that name the block's own cells, such as the bound from
-  `trst_n`, cannot be applied at a top.
+  `trst_n` and the ECO's bounds on the handshake's resets, cannot be applied
+  at a top. The bist mode has no model of its own, since its constraints
+  equal the functional ones.
+* Handshake test. With `clk` running, a STATUS bit 0 that reads low one
+  `pclk` cycle early after `rst_n` cannot be seen in the parse output,
+  because the core applies CTRL three `clk` cycles later, before a frame can
+  start. The bench catches that fault only by reading STATUS while `clk` is
+  stopped (`handshake_status_phases`).
+* Spare flops. They hang on the nearest `clk` leaves of the kept tree, whose
+  nets were rerouted. Hold at the slow corner fell from +32.3 to +28.7 ps.
 * Abstract. It blocks M8 and M9 over the whole die and gives the supplies as
   the M9 straps, so the chip reaches them only from bumps above the block.
 * Extraction. The three SPEF files come from one set of extraction rules,
@@ -134,9 +145,11 @@ Other weaknesses, not mended:
 | `doc/interface.rst` | ports, APB registers, TAP, resets and what is seen at them |
 | `doc/integration.rst` | the chip team's guide: views, pins, clocks, power, resets, test and BIST, and what rests on estimates |
 | `doc/design_review.rst` | the review findings, their fixes and the tests that cover them |
-| `doc/release.rst` | release 1.0: its commit, verdict, views and known limitations |
-| `doc/generated/` | scan chain, BIST and pin descriptions, written from the layout and the abstract |
-| `views/` | the abstract and the timing models that integration takes, written by `make views` |
+| `doc/release.rst` | releases 1.1 and 1.0: what the ECO changed and kept, how each is built, views and known limitations |
+| `doc/generated/` | scan chain, BIST, pin and spare cell descriptions, written from the layout and the abstract |
+| `views/1.1/` | release 1.1's abstract, functional timing models and, in `modes/`, the test modes' models |
+| `views/` | release 1.0's abstract and timing models, written by `make views` |
+| `eco/` | the ECO: its RTL and test patches, its stages, constraints and checks |
 | `runs/` | the run table (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`) and a record of each run that decided something |
 | `tools/README.rst` | the tools that run each step, with their versions |
 
@@ -150,14 +163,18 @@ place-picture` also need ImageMagick's `convert`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: the model's self-test; sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and scan targets); equivalence of that netlist with the RTL; early sign-off of the placed design; the Vt share and the four-state check |
+| `make test` | the test command of CI: the model's self-test; sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and scan targets); equivalence of that netlist with the RTL; early sign-off of the placed design; the Vt share and the four-state check; and the bench and four-state check of release 1.1 |
 | `make gds` | the whole layout to the final GDS and DEF in `build/flow/` |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and the SDC of each mode |
 | `make handoff` | copies the abstract and the timing models into `views/` |
 | `make check-views` | clock insertion of `clk`, `pclk` and `tck` at each corner, with the limits on `clk`; the abstract read back in the router; each timing model at a top; each model against flat timing |
 | `make capture-paths` | capture-mode slack between `clk` and `pclk` flops at each corner |
 | `make gate-checks` | scan shift, capture and BIST through the TAP on the routed netlist, and the four-state check of the RTL |
-| `make signoff` | a clean rebuild to GDS and views, the whole sign-off and every check above |
+| `make extest-paths`, `make check-modes` | external-test timing at each corner, and the test modes' models against flat timing |
+| `make eco-gds`, `make eco-views` | release 1.1: the ECO's stages on release 1.0's database, then its views in `build/eco/views/` |
+| `make eco-handoff` | copies release 1.1's abstract and models into `views/1.1/` |
+| `make eco-signoff` | the ECO's sign-off and every own check on its layout, the metal-only trial included |
+| `make signoff` | a clean rebuild of release 1.0 to GDS and views, its sign-off and checks, then the same for release 1.1 |
 | `make picture` | the README picture and the routed picture in `runs/` |
 
 `python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`
