@@ -217,7 +217,7 @@ max = 759
 [[fault]]
 name = "scan_chain_order"
 build = "python3 tests/faults/swap_scan_inputs.py build/eco/results/asap7/bhujia_lzp/base/6_final.v doc/generated/chains.txt"
-command = "make eco-gate-checks GATE_CHECKS=scan-sim"
+command = "make scan-sim BUILD=build/eco GATE_WORK=build/eco/gls TEST_DIR=build/eco/src/tests"
 says = "bits wrong"
 needs = ["build/eco/results/asap7/bhujia_lzp/base/6_final.v"]
 release = true
@@ -225,7 +225,7 @@ release = true
 [[fault]]
 name = "capture_bypass_broken"
 build = "python3 tests/scan_shift/gate_netlist.py break-bypass build/eco/results/asap7/bhujia_lzp/base/6_final.v u_input.u_hist0.u_macro"
-command = "make eco-gate-checks GATE_CHECKS=capture-sim"
+command = "make capture-sim BUILD=build/eco GATE_WORK=build/eco/gls TEST_DIR=build/eco/src/tests"
 says = "unload depends on the macro contents"
 needs = ["build/eco/results/asap7/bhujia_lzp/base/6_final.v"]
 release = true
