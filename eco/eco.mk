@@ -137,6 +137,11 @@ SPARE_TABLE = doc/generated/spares.rst
 spares: $(ECO_FINAL_GDS)
 	python3 eco/spare_table.py $(ECO_FINAL_DEF) $(SPARE_TABLE)
 
+# The README's picture and the routed picture of release 1.1, drawn by the release's target from the ECO's layout
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_GDS)
+	$(ECO_MAKE) picture ROUTED_PICTURE=runs/eco-1-routed.png
+
 # Sign-off of the ECO and the project's own checks on its layout
 # The release's checks run on the ECO's build, the gate-level ones with the patched tests.
 ECO_CHECKS = check-views capture-paths extest-paths check-mode-models check-mode-arcs

@@ -4,8 +4,8 @@
   layout_picture.py PLACED.def PICTURE.svg
 
 Draws the die and core outline, each macro with its name, the density of the
-placed standard cells and the pins by group, and writes an SVG. The Makefile
-turns it into a PNG.
+placed standard cells, the pins by group and the groups of spare cells, and
+writes an SVG. The Makefile turns it into a PNG.
 """
 
 import glob
@@ -81,7 +81,11 @@ def main():
     area = [[0.0] * columns for _ in range(rows)]
     macros = []
     labels = []
+    spares = {}
     for name, master, x, y, orient in components:
+        spare = re.match(r"(spare_[a-z]+_\d+)_", name)
+        if spare:
+            spares.setdefault(spare.group(1), []).append((x, y))
         if master not in sizes:
             raise SystemExit(f"no size for {master}")
         cell_width, cell_height = sizes[master]
@@ -122,6 +126,11 @@ def main():
             raise SystemExit(f"pin {name} belongs to no group")
         counts[group] = counts.get(group, 0) + 1
         lines.append(f'<circle cx="{x_of(x):.1f}" cy="{y_of(y):.1f}" r="3.5" fill="{group[1]}"/>')
+    for places in spares.values():
+        centre_x = x_of(sum(x for x, _ in places) / len(places))
+        centre_y = y_of(sum(y for _, y in places) / len(places))
+        lines.append(f'<rect x="{centre_x - 6:.1f}" y="{centre_y - 6:.1f}" width="12" height="12" '
+                     f'fill="#2171b5" stroke="#08306b" stroke-width="2"/>')
     for label, centre_x, centre_y in labels:
         box_width = 10.5 * len(label) + 8
         lines.append(f'<rect x="{centre_x - box_width / 2:.1f}" y="{centre_y - 13:.1f}" width="{box_width:.1f}" '
@@ -136,10 +145,16 @@ def main():
         lines.append(f'<circle cx="{legend_x:.1f}" cy="{top:.1f}" r="6" fill="{colour}"/>')
         lines.append(f'<text x="{legend_x + 14:.1f}" y="{top + 6:.1f}" font-family="DejaVu Sans" '
                      f'font-size="16">{label} ({count})</text>')
+    if spares:
+        top = MARGIN + 10 + 28 * len(counts)
+        lines.append(f'<rect x="{legend_x - 6:.1f}" y="{top - 6:.1f}" width="12" height="12" fill="#2171b5" '
+                     f'stroke="#08306b" stroke-width="2.5"/>')
+        lines.append(f'<text x="{legend_x + 14:.1f}" y="{top + 6:.1f}" font-family="DejaVu Sans" '
+                     f'font-size="16">spare groups ({len(spares)})</text>')
     lines.append("</svg>")
     with open(output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"Wrote {output}: {len(macros)} macros, {len(pins)} pins in {len(counts)} groups")
+    print(f"Wrote {output}: {len(macros)} macros, {len(pins)} pins in {len(counts)} groups, {len(spares)} spare groups")
 
 
 if __name__ == "__main__":

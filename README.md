@@ -9,10 +9,10 @@ and an IEEE 1149.1 TAP.
 
 ![Final layout: outline, macros, cell density and pins](doc/layout.png)
 
-The picture shows the final layout of release 1.0 without its wires, drawn
-by `make picture`. Release 1.1 keeps that placement and adds only the changed
-logic and 740 spare cells. The routed layout is in
-`runs/signoff-5-routed.png`.
+The picture shows the final layout of release 1.1 without its wires, drawn
+by `make eco-picture`: the placement of release 1.0, with the changed logic
+and the 37 groups of spare cells (blue) that the ECO added. The routed layout
+is in `runs/eco-1-routed.png`.
 
 **Status: signed off.** Release 1.1 is a functional ECO on the routed layout
 of release 1.0 (`doc/release.rst`): it fixes the configuration handshake and
