@@ -36,6 +36,15 @@ route           384 nets routed, 0 violations
 ==============  ================================================================
 
 The whole ECO takes about 90 seconds, and the final stage and GDS 40 more.
+The incremental global route starts from the routes of 1.0, which it reads
+as 18 tracks over the adjusted capacity, and added no overflow of its own::
+
+  [WARNING GRT-1276] The global routes already in memory overflow their gcell edges by 18 tracks. ...
+  Route: 384 nets to route
+
+Detailed routing then ended with no violation. The run table gives no
+overflow figure for this run, since the incremental route reports none of
+its own.
 
 Failures and fixes
 ------------------
