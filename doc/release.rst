@@ -4,9 +4,10 @@ Bhujia-LZP releases
 Release 1.1 is the current hand-off of Bhujia-LZP to chip integration. It is
 release 1.0's routed block with a functional ECO, so the placement, the clock
 tree and the routing of 1.0 are kept, and only the changed logic, the spare
-cells and their wires are new. The release is the commit on which the
-release run ran, which its record (``runs/release-1.1.rst``) and the README
-name.
+cells and their wires are new. The release candidate is commit ``c86bc6c``.
+Its release run (``runs/release-1.1.rst``) passed every check of 1.1 but one
+figure of the record, which was taken before the last constraint fix, so 1.1
+is signed off only once the record is renewed and the run repeated.
 
 Release 1.1
 -----------
@@ -88,16 +89,16 @@ flops. No released cell moved or changed its size.
 ==========================  =========  =======================================
 figure                      1.1        bound
 ==========================  =========  =======================================
-cells added                 946        1,000
+cells added                 947        1,000
 cells removed               67         67, the gates of the replaced cones
 cells resized               0          0
 cells moved                 0          0
-nets rerouted               633        759, 1% of the nets
+nets rerouted               613        759, 1% of the nets
 ==========================  =========  =======================================
 
 Timing, power and drop moved little. Setup slack is +61.4 ps at the slow
-corner as in 1.0. Hold slack at the fast corner is +12.2 ps against 12.0,
-and at the slow corner +28.7 ps against 32.3, since the spare flops load the
+corner as in 1.0. Hold slack at the fast corner is +11.9 ps against 12.0,
+and at the slow corner +28.6 ps against 32.3, since the spare flops load the
 ``clk`` leaves that they hang on. Power on the workload is 66.4 mW against
 66.3, and the static drop 1.55% in both.
 

@@ -27,3 +27,4 @@ route-9,global route,40.0,0.0,15.0,0,,10485.8,54,75180
 signoff-5,final,61.4,0.0,12.0,0,0,10333.6,54,73152
 release-1.0,final,61.4,0.0,12.0,0,0,10333.6,54,73152
 eco-1,final,61.4,0.0,12.2,,0,10426.1,54,74046
+release-1.1,final,61.4,0.0,11.9,,0,10426.1,54,74047

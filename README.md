@@ -22,25 +22,33 @@ rebuilds release 1.0 from a clean checkout, signs it off, then applies the ECO
 and signs that off under its own configuration (`signoff/bhujia_lzp_eco.toml`),
 with a frozen table that holds the pins, outline, placement and clock tree of
 1.0. The ECO's bring-up, with the failures that its sign-off found and their
-fixes, is in `runs/eco-1.rst`, and its release run in `runs/release-1.1.rst`.
+fixes, is in `runs/eco-1.rst`.
+
+**Release 1.1 is not signed off yet.** Its release run (`make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit `c86bc6c`,
+`runs/release-1.1.rst`) passed release 1.0 again (SIGNOFF PASS, 31 checks)
+and every check of release 1.1 but one figure of its record: 1483 excepted
+endpoints against 1471 recorded before the reset-crossing bounds were fixed.
+Every own check passed on both layouts. The record must be renewed and the
+release run repeated; the miss stands in `signoff/pending`.
 
 **Release 1.0 is commit `adb9177`**, whose release run (`runs/release-1.0.rst`)
 ended in SIGNOFF PASS under the release bars. Its views stay in `views/`.
 
 ## Targets and results
 
-Figures come from the final layout of release 1.1 and its sign-off (`make
-eco-signoff SIGNOFF_ARGS=--record`, `runs/eco-1.rst`) unless the run column
-names another. Release 1.0's figures are in `runs/signoff-5.rst`. Run records
+Figures come from the final layout of release 1.1 and the sign-off in its
+release run (`runs/release-1.1.rst`, named release-1.1 below; the same layout
+as the whole run of `runs/eco-1.rst`) unless the run column names another. Release 1.0's figures are in `runs/signoff-5.rst`. Run records
 are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.176 ns | setup slack +61.4 ps (+284.3 typical, +350.0 fast) in func, capture and bist | eco-1 |
-| hold, every corner | 8 ps uncertainty | hold slack +28.7 / +19.9 / +12.2 ps (SS / TT / FF), every mode | eco-1 |
-| timing checks in every mode and corner | no negative slack | 96 of 96 items pass | eco-1 |
-| frozen against release 1.0 | pins, outline, placement, clock tree | kept; 946 cells added, 67 removed, 0 moved or resized, 633 nets rerouted | eco-1 |
-| die area (goal) | 48,500 um2 | 48,389 um2: core 278.7 x 170.1 um, die 280.9 x 172.3 um | eco-1 |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 1.176 ns | setup slack +61.4 ps (+284.6 typical, +349.7 fast) in func and bist, +61.4 / +371.1 / +422.2 ps in capture | release-1.1 |
+| hold, every corner | 8 ps uncertainty | hold slack +28.6 / +20.4 / +11.9 ps (SS / TT / FF), every mode | release-1.1 |
+| timing checks in every mode and corner | no negative slack | 96 of 96 items pass | release-1.1 |
+| frozen against release 1.0 | pins, outline, placement, clock tree | kept; 947 cells added, 67 removed, 0 moved or resized, 613 nets rerouted | release-1.1 |
+| die area (goal) | 48,500 um2 | 48,389 um2: core 278.7 x 170.1 um, die 280.9 x 172.3 um | release-1.1 |
 | outline | about 1.6:1 at 52% | 1.64:1, 52.0% at the start | `make check` |
 | global route | no overflow | 3 edges over after the first route, none after the repair | `runs/closure-route.rst` |
 | core clock insertion delay | 350 ps | 260.8 ps slow, 207.5 typical, 180.6 fast | `make check-clocks` |
@@ -55,14 +63,14 @@ are in `runs/`.
 | capture of all 17 chains, clk then pclk | no unknown bit, constants and faults seen | PASS, 8 scenarios of 128 patterns | `make capture-sim` |
 | BIST on the routed netlist through the TAP | no fail, a planted fault found | PASS | `make bist-sim` |
 | no unknown control output after reset, resets in either order | none | PASS in 3 runs (the last releases `rst_n` before `pclk` starts) | `make eco-xcheck` |
-| static IR drop at workload power | 2.4% | 1.55% (VSS), 10.9 mV | eco-1 (fakeram power is an estimate) |
-| DRC, LVS, routing | clean | 0 DRC, LVS pass, 0 router violations | eco-1 |
+| static IR drop at workload power | 2.4% | 1.55% (VSS), 10.9 mV | release-1.1 (fakeram power is an estimate) |
+| DRC, LVS, routing | clean | 0 DRC, LVS pass, 0 router violations | release-1.1 |
 | throughput, sustained workload | 4.0 cycles per byte | 3.28 | bench `test=workload` |
 | throughput, back-to-back 4 KiB frames | 4.0 cycles per byte | 3.10 | bench `test=frames4k` |
-| coverage | 90% lines and branches | 97.8% lines, 96.7% branches | eco-1 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | eco-1 |
-| synthesized cells | about 65,000 | 65,642 (64,613 in release 1.0) at `LANES = 2` | eco-1 |
-| power on the workload | | 66.4 mW (macros at their Liberty typical, an estimate) | eco-1 |
+| coverage | 90% lines and branches | 97.8% lines, 96.7% branches | release-1.1 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | release-1.1 |
+| synthesized cells | about 65,000 | 65,642 (64,613 in release 1.0) at `LANES = 2` | release-1.1 |
+| power on the workload | | 66.4 mW (macros at their Liberty typical, an estimate) | release-1.1 |
 
 The block's first size estimate of about 50,000 cells was corrected to about
 65,000, since `LANES = 2` is the smallest lane count and meets the
@@ -77,8 +85,10 @@ review (Bhujia-LZP design review, Release 1.1).
 * Figures that involve the SRAMs rest on the fakeram views, which have one
   typical Liberty corner (with a 10% derate) and no layout, and are
   estimates.
-* Fast-corner hold margin is 12.2 ps, above the 8 ps uncertainty but small.
-* Nothing is listed in `signoff/pending`.
+* Fast-corner hold margin is 11.9 ps, above the 8 ps uncertainty but small.
+* The record of release 1.1 misses one figure (excepted endpoints), so its
+  release run must be repeated after `--record`. It is listed in
+  `signoff/pending`.
 
 ## Known weaknesses
 
@@ -116,7 +126,7 @@ Other weaknesses, not mended:
   start. The bench catches that fault only by reading STATUS while `clk` is
   stopped (`handshake_status_phases`).
 * Spare flops. They hang on the nearest `clk` leaves of the kept tree, whose
-  nets were rerouted. Hold at the slow corner fell from +32.3 to +28.7 ps.
+  nets were rerouted. Hold at the slow corner fell from +32.3 to +28.6 ps.
 * Abstract. It blocks M8 and M9 over the whole die and gives the supplies as
   the M9 straps, so the chip reaches them only from bumps above the block.
 * Extraction. The three SPEF files come from one set of extraction rules,
