@@ -15,8 +15,9 @@ ECO_DESIGN = $(ECO_BUILD)/design.json
 ECO_BASE = $(RESULTS)/6_final.odb
 ECO_FINAL_DEF = $(ECO_BUILD)/final/bhujia_lzp.def
 ECO_FINAL_GDS = $(ECO_BUILD)/final/bhujia_lzp.gds
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-           WORK_HOME=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+           WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
+ECO_ORFS = $(call eco_orfs,$(ECO_BUILD))
 ECO_SIGNOFF_OUT = build/signoff/bhujia_lzp_eco
 ECO_SDC_FILES = $(wildcard eco/sdc/*.sdc eco/sdc/*.tcl)
 LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -48,12 +49,12 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(SYNTH_SCRIPT) $(SDC_FILES)
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; },ECO synthesis)
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
 
-# Run one ECO stage: script, log name, input and output database
+# Run one ECO stage: script, log name, input and output database, and the build folder unless it is the ECO's
 define eco_stage
 ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_SDC=eco.sdc ECO_BASE=$(abspath $(ECO_BASE)) ECO_EDITS=$(abspath $(ECO_BUILD))/edits.tcl \
-  $(ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) \
-  > $(ECO_BUILD)/$(2).log 2>&1 || { tail -30 $(ECO_BUILD)/$(2).log; false; }; \
-grep -E '^(Patch|Spares|Place|Repair|Route|ECO):' $(ECO_BUILD)/$(2).log
+  $(call eco_orfs,$(or $(5),$(ECO_BUILD))) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) \
+  > $(or $(5),$(ECO_BUILD))/$(2).log 2>&1 || { tail -30 $(or $(5),$(ECO_BUILD))/$(2).log; false; }; \
+grep -E '^(Patch|Spares|Place|Repair|Route|Retie|ECO):' $(or $(5),$(ECO_BUILD))/$(2).log
 endef
 
 # Stages on the release database: patch the changed cones, add spares, place, repair, route and fill
@@ -177,8 +178,6 @@ METAL_BUILD = build/eco-metal
 METAL_RESULTS = $(METAL_BUILD)/results/asap7/bhujia_lzp/base
 METAL_BITS = version 1 high manufacturer 0 high
 METAL_NETS = --changed 'id_version\[1\]' --changed 'id_manufacturer\[0\]'
-METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-             WORK_HOME=$(METAL_BUILD) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
 .PHONY: eco-metal-trial
 eco-metal-trial: $(ECO_FINAL_GDS)
@@ -186,14 +185,8 @@ eco-metal-trial: $(ECO_FINAL_GDS)
 	@mkdir -p $(METAL_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/metal_0.odb
 	cp $(ECO_RESULTS)/eco.sdc $(METAL_RESULTS)/eco.sdc
-	ECO_INPUT=metal_0.odb ECO_OUTPUT=metal_1.odb ECO_SDC=eco.sdc ECO_BITS='$(METAL_BITS)' \
-	  $(METAL_ORFS) run RUN_SCRIPT=eco/retie.tcl RUN_LOG_NAME_STEM=metal_1 > $(METAL_BUILD)/metal_1.log 2>&1 \
-	  || { tail -20 $(METAL_BUILD)/metal_1.log; false; }
-	@grep -E '^(Retie|ECO):' $(METAL_BUILD)/metal_1.log
-	ECO_INPUT=metal_1.odb ECO_OUTPUT=metal_2 ECO_SDC=eco.sdc \
-	  $(METAL_ORFS) run RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=metal_2 > $(METAL_BUILD)/metal_2.log 2>&1 \
-	  || { tail -20 $(METAL_BUILD)/metal_2.log; false; }
-	@grep -E '^(Route|ECO):|DRT-0199' $(METAL_BUILD)/metal_2.log | tail -3
+	ECO_BITS='$(METAL_BITS)' $(call eco_stage,eco/retie.tcl,metal_1,metal_0.odb,metal_1.odb,$(METAL_BUILD))
+	$(call eco_stage,eco/route.tcl,metal_2,metal_1.odb,metal_2,$(METAL_BUILD))
 	ODB_FILE=$(METAL_RESULTS)/metal_2.odb DEF_FILE=$(METAL_BUILD)/metal.def $(WRITE_DEF) > $(METAL_BUILD)/write_def.log
 	python3 eco/compare_layers.py $(ECO_FINAL_DEF) $(METAL_BUILD)/metal.def $(METAL_NETS)
 
