@@ -122,4 +122,11 @@ stream inputs reads 1 to 5 ps lower in flat timing for the same reason: the
 flop's clock arrives up to 7 ps later, against 2 ps for the mean arrival that
 the port budget counts from.
 
+The run table has a row for each of these runs: ``eco-trial`` for the layout
+of the first RTL fix, with the flow's own final figures (its partial
+sign-off was stopped after the findings above), ``eco-1`` for the whole run,
+and ``eco-check-2`` for the last partial run of the timing and frozen checks
+on the fixed layout, which passed them all (slack 96 of 96, constrained 33
+of 33, exceptions 3 of 3, frozen 6 of 6, rebuilt 13 of 13).
+
 Not checked in this run: the release bars, which the release run applies.

@@ -26,5 +26,7 @@ route-8,global route,,,,1,,,,
 route-9,global route,40.0,0.0,15.0,0,,10485.8,54,75180
 signoff-5,final,61.4,0.0,12.0,0,0,10333.6,54,73152
 release-1.0,final,61.4,0.0,12.0,0,0,10333.6,54,73152
+eco-trial,final,44.1,0.0,8.8,,0,10426.1,54,74046
 eco-1,final,61.4,0.0,12.2,,0,10426.1,54,74046
+eco-check-2,final,61.4,0.0,11.9,,,10426.1,54,74047
 release-1.1,final,61.4,0.0,11.9,,0,10426.1,54,74047
