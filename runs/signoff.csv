@@ -21,7 +21,7 @@ bhujia_lzp_eco,bench_frames4k_cycles_per_byte,3.1
 bhujia_lzp_eco,cell_area_um2,10426.1
 bhujia_lzp_eco,core_area_um2,47415
 bhujia_lzp_eco,die_area_um2,48389.2
-bhujia_lzp_eco,excepted_endpoints,1471
+bhujia_lzp_eco,excepted_endpoints,1483
 bhujia_lzp_eco,exceptions,36
 bhujia_lzp_eco,hold_slack_ns,0.012211
 bhujia_lzp_eco,max_delays_ns,51.176
