@@ -4,10 +4,13 @@ Bhujia-LZP releases
 Release 1.1 is the current hand-off of Bhujia-LZP to chip integration. It is
 release 1.0's routed block with a functional ECO, so the placement, the clock
 tree and the routing of 1.0 are kept, and only the changed logic, the spare
-cells and their wires are new. The release candidate is commit ``c86bc6c``.
-Its release run (``runs/release-1.1.rst``) passed every check of 1.1 but one
-figure of the record, which was taken before the last constraint fix, so 1.1
-is signed off only once the record is renewed and the run repeated.
+cells and their wires are new. Release 1.1 is commit ``a311ee8``. Its
+release run (``make signoff SIGNOFF_ARGS=--release`` on a clean checkout,
+``runs/release-1.1.rst``) ended in SIGNOFF PASS under the release bars for
+1.0 and for 1.1, and every own check passed on both layouts. A first release
+run, on commit ``c86bc6c``, missed one figure of the record (1471 excepted
+endpoints recorded before the last constraint fix, 1483 measured); the
+record was renewed on that run's layout before the second.
 
 Release 1.1
 -----------

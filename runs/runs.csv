@@ -30,3 +30,4 @@ eco-trial,final,44.1,0.0,8.8,,0,10426.1,54,74046
 eco-1,final,61.4,0.0,12.2,,0,10426.1,54,74046
 eco-check-2,final,61.4,0.0,11.9,,,10426.1,54,74047
 release-1.1,final,61.4,0.0,11.9,,0,10426.1,54,74047
+release-1.1-2,final,61.4,0.0,11.9,,0,10426.1,54,74047

@@ -24,13 +24,14 @@ with a frozen table that holds the pins, outline, placement and clock tree of
 1.0. The ECO's bring-up, with the failures that its sign-off found and their
 fixes, is in `runs/eco-1.rst`.
 
-**Release 1.1 is not signed off yet.** Its release run (`make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit `c86bc6c`,
-`runs/release-1.1.rst`) passed release 1.0 again (SIGNOFF PASS, 31 checks)
-and every check of release 1.1 but one figure of its record: 1483 excepted
-endpoints against 1471 recorded before the reset-crossing bounds were fixed.
-Every own check passed on both layouts. The record must be renewed and the
-release run repeated; the miss stands in `signoff/pending`.
+**Release 1.1 is commit `a311ee8`.** Its release run (`make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of that commit,
+`runs/release-1.1.rst`) ended in SIGNOFF PASS under the release bars for
+both release 1.0 (31 checks passed) and release 1.1 (32 checks passed,
+frozen, rebuilt views, goals, planted faults and record included), and every
+own check passed on both layouts. An earlier release run, on commit
+`c86bc6c`, missed one figure of the record, which was then renewed; the run
+record gives both.
 
 **Release 1.0 is commit `adb9177`**, whose release run (`runs/release-1.0.rst`)
 ended in SIGNOFF PASS under the release bars. Its views stay in `views/`.
@@ -38,8 +39,9 @@ ended in SIGNOFF PASS under the release bars. Its views stay in `views/`.
 ## Targets and results
 
 Figures come from the final layout of release 1.1 and the sign-off in its
-release run (`runs/release-1.1.rst`, named release-1.1 below; the same layout
-as the whole run of `runs/eco-1.rst`) unless the run column names another. Release 1.0's figures are in `runs/signoff-5.rst`. Run records
+release run (`runs/release-1.1.rst`, named release-1.1 below: the signed-off
+run on `a311ee8`, whose figures equal the first run's and those of the whole
+run of `runs/eco-1.rst` on the same layout) unless the run column names another. Release 1.0's figures are in `runs/signoff-5.rst`. Run records
 are in `runs/`.
 
 | target | limit | measured | run |
@@ -86,9 +88,6 @@ review (Bhujia-LZP design review, Release 1.1).
   typical Liberty corner (with a 10% derate) and no layout, and are
   estimates.
 * Fast-corner hold margin is 11.9 ps, above the 8 ps uncertainty but small.
-* The record of release 1.1 misses one figure (excepted endpoints), so its
-  release run must be repeated after `--record`. It is listed in
-  `signoff/pending`.
 
 ## Known weaknesses
 
@@ -136,6 +135,12 @@ Other weaknesses, not mended:
   change to the netlist or floorplan gives a new placement and may bring a
   few edges back. A region adjustment meant to give the cell-free channels
   their full capacity left 111 edges over after the repair, and is not used.
+* Identification cells. The ECO's spare stage only warns when it finds
+  other than the 15 identification tie cells that the design has, so a
+  synthesis that folded one into a constant would leave that bit without a
+  partner for a metal-only change, with no failing check (the bench still
+  reads the right codes). The release run found 15 and placed 15 partners;
+  the metal-only trial re-ties two of them.
 * Repair. After the tree, the hold repair's last row once read +15.0 ps where
   the estimate after legalizing read -30.9 ps, so a second hold round runs
   whenever the estimate still misses.
