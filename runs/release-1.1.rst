@@ -8,6 +8,10 @@ documents, the run table, the README picture and its drawing script (which
 marks the spare groups), and ``eco/eco.mk``'s metal-only trial target, which
 calls the ECO's stage runner in place of a copy of it (the same commands).
 
+Their rows in the run table are ``release-1.1`` (the first run),
+``record-1.1`` (the record, figures of the exceptions check only) and
+``release-1.1-2`` (the second run).
+
 Second run: signed off
 ----------------------
 

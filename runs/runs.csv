@@ -31,3 +31,4 @@ eco-1,final,61.4,0.0,12.2,,0,10426.1,54,74046
 eco-check-2,final,61.4,0.0,11.9,,,10426.1,54,74047
 release-1.1,final,61.4,0.0,11.9,,0,10426.1,54,74047
 release-1.1-2,final,61.4,0.0,11.9,,0,10426.1,54,74047
+record-1.1,sign-off record (exceptions only),,,,,,,,

@@ -40,9 +40,11 @@ ended in SIGNOFF PASS under the release bars. Its views stay in `views/`.
 
 Figures come from the final layout of release 1.1 and the sign-off in its
 release run (`runs/release-1.1.rst`, named release-1.1 below: the signed-off
-run on `a311ee8`, whose figures equal the first run's and those of the whole
-run of `runs/eco-1.rst` on the same layout) unless the run column names another. Release 1.0's figures are in `runs/signoff-5.rst`. Run records
-are in `runs/`.
+run on `a311ee8`, whose figures equal those of the first release run on
+`c86bc6c`) unless the run column names another. The whole run of
+`runs/eco-1.rst` was on an earlier layout of the ECO, with slightly other
+figures. Release 1.0's figures are in `runs/signoff-5.rst`. Run records are
+in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
