@@ -32,7 +32,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top bhujia_lzp {*}$sources
-read_sdc -read_dir /opt/signoff $sdc_file
+# Let the constraints source their parts from each folder that the build lists
+set sdc_dirs [list -read_dir /opt/signoff]
+if { [info exists ::env(SYNTH_SDC_DIRS)] } {
+  foreach folder $::env(SYNTH_SDC_DIRS) {
+    lappend sdc_dirs -read_dir $folder
+  }
+}
+read_sdc {*}$sdc_dirs $sdc_file
 
 # Write the inner stages beside the netlist to guide the equivalence check
 synthesize -stages $report_dir/stages
