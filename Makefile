@@ -8,6 +8,9 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SDC = flow/sdc/func.sdc
 MODE_SDC_DIR = $(dir $(SDC))
 
+# The mode repairs and the placement steps read each mode's constraints from here.
+export FLOW_SDC_DIR = $(abspath $(MODE_SDC_DIR))
+
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_CORES
 
@@ -34,10 +37,15 @@ SDC_FILES = $(sort $(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl)) $(SDC)
 STAMPS = $(BUILD)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-       WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
+       WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) $(FLOW_SETTINGS)
 WRITE_DEF = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_HOME)/scripts/write_def.tcl
 VIEWER = openroad
-CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF)
+CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) $(CHECK_ARGS)
+
+# Chain and BIST descriptions of this build's layout, which the gate-level checks read
+CHAINS = doc/generated/chains.txt
+BIST_MAP = doc/generated/bist.txt
+BIST_RTL = rtl
 
 .PHONY: all synth floorplan place cts grt route gds views check-clocks chains bist ci-flow check clean FORCE
 all: place
@@ -63,15 +71,17 @@ $(STAMPS)/synth: FORCE
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(@D)
-	$(call timed,$(SYNTH_CMD) $(SYNTH_SCRIPT) $@ $(SDC) $(RTL) > $(@D)/synth.log 2>&1 || \
+	$(call timed,SYNTH_SDC_DIRS='$(abspath $(sort $(dir $(SDC_FILES))))' $(SYNTH_CMD) $(SYNTH_SCRIPT) $@ $(SDC) $(RTL) > $(@D)/synth.log 2>&1 || \
 	  { tail -20 $(@D)/synth.log; false; },synthesis)
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+	@if grep -E "couldn't read|no path is timed" $(@D)/synth.log; then \
+	  echo "Synthesis ran without its whole constraints"; rm $@; false; fi
 
 # Floorplan, scan swap, macros, taps and power grid
 floorplan: $(FLOORPLAN_DEF)
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
-	$(call refresh_stamp,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_FILES),$(SDC))
+	$(call refresh_stamp,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_FILES),$(SDC) $(FLOW_SETTINGS))
 
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS) $(@D)
@@ -93,13 +103,13 @@ $(PLACED_DEF): $(STAMPS)/place $(FLOORPLAN_DEF)
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(WRITE_DEF) > $(@D)/write_def.log
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$@ IMAGE_FILE=$(@D)/placed.png $(VIEWER) -exit flow/image.tcl > $(@D)/image.log 2>&1
 	$(CHECK) $@
-	python3 scripts/scan_chains.py $@ doc/generated/chains.txt
-	python3 scripts/bist_map.py $@ doc/generated/bist.txt
+	python3 scripts/scan_chains.py $@ $(CHAINS)
+	python3 scripts/bist_map.py --rtl $(BIST_RTL) $@ $(BIST_MAP)
 
 # Chain and BIST descriptions from the placed layout
 chains bist: $(PLACED_DEF)
-	python3 scripts/scan_chains.py $(PLACED_DEF) doc/generated/chains.txt
-	python3 scripts/bist_map.py $(PLACED_DEF) doc/generated/bist.txt
+	python3 scripts/scan_chains.py $(PLACED_DEF) $(CHAINS)
+	python3 scripts/bist_map.py --rtl $(BIST_RTL) $(PLACED_DEF) $(BIST_MAP)
 
 # Clock tree
 cts: $(CTS_REPORT)
@@ -332,6 +342,22 @@ capture-paths:
 	done; \
 	echo "Capture paths: $$failed of $(words $(VIEW_CORNERS)) corners failed"; [ $$failed -eq 0 ]
 
+# Failing setup endpoints at the slow corner, sorted into the design's path classes, from one stage's database
+PATHS_STAGE = 5_1_grt
+PATHS_PARASITICS = global_routing
+PATHS_TABLE = $(BUILD)/paths/$(PATHS_STAGE)_slow.tsv
+PATHS_TOP = 5
+
+.PHONY: failing-paths
+failing-paths:
+	@mkdir -p $(dir $(PATHS_TABLE))
+	@CHECK_LAYOUT=$(abspath $(RESULTS))/$(PATHS_STAGE).odb CHECK_SDC=$(abspath $(SDC)) CHECK_PARASITICS=$(PATHS_PARASITICS) \
+	  CHECK_SCENE=slow CHECK_OUTPUT=$(abspath $(PATHS_TABLE)) $(ORFS) run RUN_SCRIPT=scripts/failing_paths.tcl \
+	  RUN_LOG_NAME_STEM=failing_paths_$(PATHS_STAGE) > $(basename $(PATHS_TABLE)).log 2>&1 || \
+	  { tail -20 $(basename $(PATHS_TABLE)).log; false; }
+	@grep '^Failing paths' $(basename $(PATHS_TABLE)).log
+	python3 scripts/path_classes.py $(PATHS_TABLE) --top $(PATHS_TOP)
+
 # Checked flow through global placement
 ci-flow: $(GLOBAL_DEF)
 	@grep -A2 'global place report_worst_slack' $(REPORTS)/3_global_place.rpt
@@ -420,15 +446,15 @@ GATE_CHECKS = scan-sim capture-sim bist-sim xcheck
 .PHONY: gate-checks $(GATE_CHECKS)
 
 scan-sim:
-	python3 $(TEST_DIR)/scan_shift/run.py --netlist $(GATE_NETLIST) --chains doc/generated/chains.txt \
+	python3 $(TEST_DIR)/scan_shift/run.py --netlist $(GATE_NETLIST) --chains $(CHAINS) \
 	  --work $(GATE_WORK)/scan --simulator "$(SIM_GATE)"
 
 capture-sim:
-	python3 $(TEST_DIR)/capture/run.py --netlist $(GATE_NETLIST) --chains doc/generated/chains.txt \
+	python3 $(TEST_DIR)/capture/run.py --netlist $(GATE_NETLIST) --chains $(CHAINS) \
 	  --work $(GATE_WORK)/capture --simulator "$(SIM_GATE)"
 
 bist-sim:
-	python3 $(TEST_DIR)/bist_gate/run.py --netlist $(GATE_NETLIST) --bist doc/generated/bist.txt \
+	python3 $(TEST_DIR)/bist_gate/run.py --netlist $(GATE_NETLIST) --bist $(BIST_MAP) \
 	  --work $(GATE_WORK)/bist --simulator "$(SIM_GATE)"
 
 xcheck:
@@ -477,3 +503,4 @@ place-picture: $(PLACED_DEF)
 
 include scripts/test_modes.mk
 include eco/eco.mk
+include grade/grade.mk

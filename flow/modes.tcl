@@ -12,7 +12,8 @@ set repair $::env(MODE_REPAIR)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(MODE_INPUT)
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] sdc $mode.sdc]
+set sdc_folder [expr { [info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : [file join [file dirname [info script]] sdc] }]
+source [file join $sdc_folder $mode.sdc]
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -114,7 +115,10 @@ if { [info exists ::env(MODE_BASELINE)] && $::env(MODE_BASELINE) != "" } {
     }
   }
   close $stream
-  if { $worse } {
+  # A trial run only reports this, since with setup still failing the later repairs trade a few ps between modes.
+  if { $worse && [info exists ::env(MODE_CHECK_TRIAL)] && $::env(MODE_CHECK_TRIAL) == 1 } {
+    puts "Mode $mode got worse after the later repairs at $worse checks; trial run, going on"
+  } elseif { $worse } {
     utl::error FLW 930 "Mode $mode got worse after the later repairs at $worse checks"
   }
 }

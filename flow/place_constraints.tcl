@@ -3,7 +3,8 @@
 # The placement steps load the constraints written at the floorplan, before the lockup latches and the port
 # buffers existed, so the set is read again here: repair and the placement report then time the new cells as the
 # later stages and sign-off do.
-source [file join [file dirname [info script]] sdc func.sdc]
+set sdc_folder [expr { [info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : [file join [file dirname [info script]] sdc] }]
+source [file join $sdc_folder func.sdc]
 
 # Move each port buffer to its pin, for detailed placement to legalize
 # Placed by their loads, some stood over 100 um from their pins. The port's own wire was then long, and the

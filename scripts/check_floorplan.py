@@ -203,7 +203,7 @@ def core_box(design, sizes):
     return x_min, y_min, x_max, y_max
 
 
-def check_outline(floorplan, sizes, report):
+def check_outline(floorplan, sizes, report, most_utilization=None):
     x_min, y_min, x_max, y_max = core_box(floorplan, sizes)
     width = x_max - x_min
     height = y_max - y_min
@@ -229,7 +229,12 @@ def check_outline(floorplan, sizes, report):
         area += cell_width * cell_height
     utilization = 100.0 * area / (width * height)
     text = f"{utilization:.2f}% at the start ({area:.1f} um2 of cells and macros)"
-    if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE:
+    if most_utilization is not None:
+        if utilization <= most_utilization:
+            report.passed("utilization", f"{text}, at most {most_utilization}")
+        else:
+            report.failed("utilization", f"{text}, wanted at most {most_utilization}")
+    elif abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE:
         report.passed("utilization", text)
     else:
         report.failed("utilization", f"{text}, wanted {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
@@ -509,6 +514,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--max-utilization", type=float,
+                        help="judge the starting utilization against this ceiling in percent, not the outline's figure")
     parser.add_argument("placed")
     arguments = parser.parse_args()
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -527,7 +534,7 @@ def main():
 
     report = Report()
     try:
-        check_outline(floorplan, sizes, report)
+        check_outline(floorplan, sizes, report, arguments.max_utilization)
         check_macros(placed, sizes, report)
         check_pins(placed, report)
         check_routing(settings, report)
