@@ -345,6 +345,7 @@ capture-paths:
 # Failing setup endpoints at the slow corner, sorted into the design's path classes, from one stage's database
 PATHS_STAGE = 5_1_grt
 PATHS_PARASITICS = global_routing
+PATHS_CLOCKS = propagated
 PATHS_TABLE = $(BUILD)/paths/$(PATHS_STAGE)_slow.tsv
 PATHS_TOP = 5
 
@@ -352,7 +353,7 @@ PATHS_TOP = 5
 failing-paths:
 	@mkdir -p $(dir $(PATHS_TABLE))
 	@CHECK_LAYOUT=$(abspath $(RESULTS))/$(PATHS_STAGE).odb CHECK_SDC=$(abspath $(SDC)) CHECK_PARASITICS=$(PATHS_PARASITICS) \
-	  CHECK_SCENE=slow CHECK_OUTPUT=$(abspath $(PATHS_TABLE)) $(ORFS) run RUN_SCRIPT=scripts/failing_paths.tcl \
+	  CHECK_CLOCKS=$(PATHS_CLOCKS) CHECK_SCENE=slow CHECK_OUTPUT=$(abspath $(PATHS_TABLE)) $(ORFS) run RUN_SCRIPT=scripts/failing_paths.tcl \
 	  RUN_LOG_NAME_STEM=failing_paths_$(PATHS_STAGE) > $(basename $(PATHS_TABLE)).log 2>&1 || \
 	  { tail -20 $(basename $(PATHS_TABLE)).log; false; }
 	@grep '^Failing paths' $(basename $(PATHS_TABLE)).log

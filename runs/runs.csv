@@ -32,3 +32,4 @@ eco-check-2,final,61.4,0.0,11.9,,,10426.1,54,74047
 release-1.1,final,61.4,0.0,11.9,,0,10426.1,54,74047
 release-1.1-2,final,61.4,0.0,11.9,,0,10426.1,54,74047
 record-1.1,sign-off record (exceptions only),,,,,,,,
+grade-trial,global route,-7.7,-37.9,35.4,3,,10540.8,52,76375

@@ -5,10 +5,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # Load the layout with its constraints and wire estimate
 read_db $::env(CHECK_LAYOUT)
-set ::clock_tree_built 1
+# Before the tree the clocks stay ideal, as the flow's placement reports take them.
+set ::clock_tree_built [expr { $::env(CHECK_CLOCKS) == "propagated" }]
 source $::env(CHECK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -$::env(CHECK_PARASITICS)
 
 # Write the worst path to every failing endpoint, with its start, its cells and its wire share
