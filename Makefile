@@ -384,7 +384,7 @@ EQUIV_BUDGET = 900
 SIGNOFF_CORES = 8
 EARLY_OUT = build/signoff/early
 SIGNOFF_CI_OUT = build/signoff/ci
-TEST_STEPS = model signoff ci-flow equiv early vt xcheck eco
+TEST_STEPS = model signoff ci-flow equiv early vt xcheck eco grade
 
 .PHONY: flow-check equiv early test $(addprefix test-,$(TEST_STEPS))
 
@@ -486,10 +486,11 @@ signoff:
 # The README's picture of the final layout, drawn from the DEF so that the outline, the macros with their names,
 # the cell density and the pins can be read, and the routed layout for the run record, reduced to 16 colours
 ROUTED_PICTURE = runs/signoff-5-routed.png
+LAYOUT_PICTURE = doc/layout.png
 .PHONY: picture
 picture: $(FINAL_GDS)
 	python3 scripts/layout_picture.py $(FINAL_DEF) $(BUILD)/final/layout.svg
-	convert $(BUILD)/final/layout.svg -define png:compression-level=9 doc/layout.png
+	convert $(BUILD)/final/layout.svg -define png:compression-level=9 $(LAYOUT_PICTURE)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(BUILD)/final/routed.png IMAGE_WIDTH=1400 \
 	  $(VIEWER) -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1
 	convert $(BUILD)/final/routed.png -colors 16 -define png:compression-level=9 $(ROUTED_PICTURE)

@@ -148,6 +148,11 @@ address    name         kind  reset       contents
 The ID version is 1 in release 1.1. It was 0 in release 1.0, whose ID read
 ``0x4C5A0100``.
 
+Release 2.0, the 1 GHz grade, is another part. Its ID reads ``0x4C5A0200``:
+block code ``0x4C5A02`` and version 0, its first revision. The version
+counts the metal revisions of each part on its own, so software tells the
+grade from release 1.x by the block code, never by the version.
+
 Counter registers return the last snapshot. They count on ``clk``, wrap at
 2^32 and are cleared by ``rst_n``. A write to CTRL with ``apb_pstrb[0]`` low
 leaves it unchanged. A write of 0 or above 32 to CTRL, a CTRL write that sets
@@ -182,7 +187,8 @@ BYPASS       1111       1      every other code too
 
 IDCODE holds the version in bits 31:28 (1 in release 1.1), the part number
 ``0x4C5A`` in bits 27:12, the manufacturer field in bits 11:1 and a 1 in
-bit 0. The manufacturer field is zero as delivered, for the chip to set to
+bit 0. Release 2.0 has the part number ``0x4C5B`` and version 0, so its
+IDCODE reads ``0x04C5B001``. The manufacturer field is zero as delivered, for the chip to set to
 its JEDEC code (Bhujia-LZP integration guide, Identification). Update-DR of
 BIST_CTRL with bit 0 set starts the March C- test of the enabled macros.
 Run it only while the parser is idle, and reset the core afterwards. The

@@ -72,6 +72,16 @@ foreach pin $::macro_clock_pins {
   [$inst findITerm $pin_name] connect $best
   puts [format "Clock tree: %s/%s on %s, above a leaf %.1f um away" $inst_name $pin_name [$best getName] \
     [ord::dbu_to_microns [expr { max($best_distance, 0) }]]]
+
+  # Drive the net with the given buffer where the builder chose a weaker one
+  # The builder sized that buffer without the macro pin, and in the grade one BUFx4f so loaded made its leaves the
+  # latest of the tree, 97 ps after its input.
+  set net_driver [driver $best]
+  if { [info exists ::env(CTS_MACRO_NET_BUFFER)] && $net_driver != "" && \
+       [[$net_driver getMaster] getName] in {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} } {
+    puts "Clock tree: [$net_driver getName] from [[$net_driver getMaster] getName] to $::env(CTS_MACRO_NET_BUFFER)"
+    $net_driver swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_NET_BUFFER)]
+  }
 }
 
 # Read the constraints again with the tree in place

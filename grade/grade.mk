@@ -11,8 +11,17 @@ GRADE_SDC = grade/sdc/func.sdc
 GRADE_SDC_FILES = $(sort $(wildcard grade/sdc/*.sdc flow/sdc/*.tcl)) eco/sdc/resets.tcl $(GRADE_SDC)
 GRADE_DOC = doc/generated/2.0
 GRADE_FLOW_FILES = $(sort $(wildcard grade/*.tcl))
-GRADE_SETTINGS = MODE_SDC=$(abspath $(GRADE_SDC))
 GRADE_MAX_UTILIZATION = 56
+
+# Settings of the grade's layout, each a hook or value of its own in place of the release's
+# The floorplan keeps the identification tie cells, the macro placement thins the cells at the mouths of the
+# channels under the back-pointer strips for global placement only, the spares are placed after global placement,
+# the nets that take macro clock pins get the tree's strongest buffer, and the repairs keep 20 ps of setup margin
+# for the move from the placement's wire estimate to the global route's.
+GRADE_SETTINGS = MODE_SDC=$(abspath $(GRADE_SDC)) PRE_FLOORPLAN_TCL=$(abspath grade/floorplan.tcl) \
+  MACRO_PLACEMENT_TCL=$(abspath grade/macros.tcl) POST_GLOBAL_PLACE_TCL=$(abspath grade/global_place.tcl) \
+  PRE_DETAIL_PLACE_TCL=$(abspath grade/detail_place_pre.tcl) CTS_MACRO_NET_BUFFER=BUFx12f_ASAP7_75t_SL \
+  SETUP_SLACK_MARGIN=20
 
 ifneq ($(BUILD),$(GRADE_BUILD))
 
@@ -70,5 +79,67 @@ grade-trial: grade-place
 # Failing setup endpoints of a stage by class (PATHS_STAGE, PATHS_PARASITICS as for the release's target)
 grade-paths: $(GRADE_DESIGN)
 	$(GRADE_MAKE) failing-paths
+
+# Any other target of the release on the grade's build: its checks, views and gate-level simulations
+# Each is named with the prefix grade-, as make grade-check-views or make grade-scan-sim.
+grade-%: $(GRADE_DESIGN)
+	$(GRADE_MAKE) $*
+
+# Views of the grade: the abstract, the functional models and the test modes' models
+.PHONY: grade-views grade-handoff grade-descriptions grade-picture
+grade-views: grade-gds
+	$(GRADE_MAKE) views
+	$(GRADE_MAKE) mode-views
+
+# Copy the abstract and the timing models of release 2.0 into views/2.0/, for committing
+# It builds nothing, so run make grade-views first.
+GRADE_HANDOFF = views/2.0
+
+grade-handoff:
+	$(GRADE_MAKE) handoff HANDOFF=$(GRADE_HANDOFF)
+	@mkdir -p $(GRADE_HANDOFF)/modes
+	cp $(GRADE_BUILD)/views/modes/*.lib $(GRADE_HANDOFF)/modes/
+
+# Pin and spare descriptions from the grade's abstract and layout
+grade-descriptions: grade-views
+	python3 scripts/pin_table.py $(GRADE_BUILD)/views/bhujia_lzp.lef $(GRADE_DOC)/pins.rst
+	python3 eco/spare_table.py $(GRADE_BUILD)/final/bhujia_lzp.def $(GRADE_DOC)/spares.rst
+
+# The grade's layout picture and its routed picture for the run record
+grade-picture: grade-gds
+	$(GRADE_MAKE) picture LAYOUT_PICTURE=doc/layout-2.0.png ROUTED_PICTURE=runs/grade-routed.png
+
+# Throughput on back-to-back 4 KiB frames from the bench's figures, at most 2% over release 1.0's 3.10 cycles a byte
+GRADE_FRAMES_MAX = 3.16
+
+.PHONY: grade-frames
+grade-frames:
+	python3 scripts/bench_figure.py $(GRADE_SIGNOFF_OUT)/report.json frames4k_cycles_per_byte $(GRADE_FRAMES_MAX)
+
+# Sign-off of the grade and the project's own checks on its layout
+GRADE_SIGNOFF_OUT = build/signoff/bhujia_lzp_1g
+GRADE_CHECKS = check check-views capture-paths extest-paths check-mode-models check-mode-arcs gate-checks
+
+.PHONY: grade-signoff
+grade-signoff:
+	$(MAKE) --no-print-directory grade-views
+	@misses=""; \
+	signoff run signoff/bhujia_lzp_1g.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_OUT) || misses="$$misses signoff"; \
+	$(MAKE) --no-print-directory grade-frames || misses="$$misses frames"; \
+	for check in $(GRADE_CHECKS); do \
+	  $(MAKE) --no-print-directory grade-$$check || misses="$$misses $$check"; \
+	done; \
+	python3 scripts/check_vt.py $(GRADE_BUILD)/final/bhujia_lzp.def || misses="$$misses vt"; \
+	python3 eco/spare_table.py $(GRADE_BUILD)/final/bhujia_lzp.def $(GRADE_BUILD)/spares.rst || misses="$$misses spares"; \
+	if [ -n "$$misses" ]; then echo "grade-signoff: FAIL ($$misses )"; false; else echo "grade-signoff: all passed"; fi
+
+# The grade's bench and four-state check on its patched sources, for the CI test
+GRADE_SIGNOFF_CI_OUT = build/signoff/ci-grade
+
+.PHONY: test-grade
+test-grade: $(GRADE_DESIGN)
+	signoff run signoff/bhujia_lzp_1g.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(GRADE_SIGNOFF_CI_OUT)
+	python3 scripts/bench_figure.py $(GRADE_SIGNOFF_CI_OUT)/report.json frames4k_cycles_per_byte $(GRADE_FRAMES_MAX)
+	$(MAKE) --no-print-directory grade-xcheck
 
 endif
