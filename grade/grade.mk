@@ -133,6 +133,13 @@ grade-signoff:
 	python3 eco/spare_table.py $(GRADE_BUILD)/final/bhujia_lzp.def $(GRADE_BUILD)/spares.rst || misses="$$misses spares"; \
 	if [ -n "$$misses" ]; then echo "grade-signoff: FAIL ($$misses )"; false; else echo "grade-signoff: all passed"; fi
 
+# Clean rebuild of the grade alone, with its sign-off and own checks, as make signoff runs it after releases 1.0
+# and 1.1
+.PHONY: grade-release
+grade-release:
+	rm -rf $(GRADE_BUILD)
+	$(MAKE) --no-print-directory grade-signoff
+
 # The grade's bench and four-state check on its patched sources, for the CI test
 GRADE_SIGNOFF_CI_OUT = build/signoff/ci-grade
 
