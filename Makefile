@@ -467,12 +467,12 @@ gate-checks:
 	done; \
 	if [ -n "$$misses" ]; then echo "gate-checks: FAIL ($$misses )"; false; else echo "gate-checks: PASS"; fi
 
-# Clean rebuild of the whole layout, the whole sign-off and the project's own checks, of release 1.0, then of
-# its ECO, release 1.1, and then of the 1 GHz grade, release 2.0
+# Clean rebuild of the whole layout, the whole sign-off and the project's own checks, of release 1.0 and then of
+# its ECO, release 1.1
 SIGNOFF_OUT = build/signoff/bhujia_lzp
-.PHONY: signoff
-signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(GRADE_BUILD)
+.PHONY: signoff signoff-1x
+signoff-1x:
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) --no-print-directory gds views
 	@misses=""; \
 	signoff run signoff/bhujia_lzp.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || misses="$$misses signoff"; \
@@ -481,7 +481,13 @@ signoff:
 	done; \
 	python3 scripts/check_vt.py $(FINAL_DEF) || misses="$$misses vt"; \
 	$(MAKE) --no-print-directory eco-signoff || misses="$$misses eco-signoff"; \
-	$(MAKE) --no-print-directory grade-signoff || misses="$$misses grade-signoff"; \
+	if [ -n "$$misses" ]; then echo "signoff-1x: FAIL ($$misses )"; false; else echo "signoff-1x: all passed"; fi
+
+# The same for releases 1.0 and 1.1, and then for the 1 GHz grade, release 2.0
+signoff:
+	@misses=""; \
+	$(MAKE) --no-print-directory signoff-1x || misses="$$misses signoff-1x"; \
+	$(MAKE) --no-print-directory grade-release || misses="$$misses grade-release"; \
 	if [ -n "$$misses" ]; then echo "signoff: FAIL ($$misses )"; false; else echo "signoff: all passed"; fi
 
 # The README's picture of the final layout, drawn from the DEF so that the outline, the macros with their names,
