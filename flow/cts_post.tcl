@@ -45,6 +45,7 @@ proc driver_location { net } {
 # Hang each macro clock pin on the net that feeds the nearest leaf of the tree grown from its net
 # A macro pin on the leaf itself loads it enough to make its registers the latest of the tree, about 70 ps
 # after the rest, so the macro is clocked one buffer earlier than its neighbours instead.
+set macro_buffers 0
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -69,19 +70,31 @@ foreach pin $::macro_clock_pins {
   if { $leaf_driver != "" && [regexp {^BUF} [[$leaf_driver getMaster] getName]] } {
     set best [[$leaf_driver findITerm A] getNet]
   }
-  [$inst findITerm $pin_name] connect $best
+  set pin_iterm [$inst findITerm $pin_name]
+  if { [info exists ::env(CTS_MACRO_CLOCK_BUFFER)] } {
+    # Give the macro pin a buffer of its own on that net
+    # In the grade the pins of two history banks loaded one such net with 121 fF, and the leaf buffers below it
+    # then took 100 ps, which made their registers the latest of the tree by 80 ps.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_CLOCK_BUFFER)] \
+      clkbuf_macro_$macro_buffers]
+    set macro_net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $macro_net
+    $pin_iterm connect $macro_net
+    set pin_box [$pin_iterm getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
+  } else {
+    $pin_iterm connect $best
+  }
   puts [format "Clock tree: %s/%s on %s, above a leaf %.1f um away" $inst_name $pin_name [$best getName] \
     [ord::dbu_to_microns [expr { max($best_distance, 0) }]]]
-
-  # Drive the net with the given buffer where the builder chose a weaker one
-  # The builder sized that buffer without the macro pin, and in the grade one BUFx4f so loaded made its leaves the
-  # latest of the tree, 97 ps after its input.
-  set net_driver [driver $best]
-  if { [info exists ::env(CTS_MACRO_NET_BUFFER)] && $net_driver != "" && \
-       [[$net_driver getMaster] getName] in {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} } {
-    puts "Clock tree: [$net_driver getName] from [[$net_driver getMaster] getName] to $::env(CTS_MACRO_NET_BUFFER)"
-    $net_driver swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_NET_BUFFER)]
-  }
+}
+if { $macro_buffers > 0 } {
+  global_connect
+  puts "Clock tree: $macro_buffers macro clock pins on buffers of their own"
 }
 
 # Read the constraints again with the tree in place

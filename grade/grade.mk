@@ -14,14 +14,16 @@ GRADE_FLOW_FILES = $(sort $(wildcard grade/*.tcl))
 GRADE_MAX_UTILIZATION = 56
 
 # Settings of the grade's layout, each a hook or value of its own in place of the release's
-# The floorplan keeps the identification tie cells, the macro placement thins the cells at the mouths of the
-# channels under the back-pointer strips for global placement only, the spares are placed after global placement,
-# the nets that take macro clock pins get the tree's strongest buffer, and the repairs keep 20 ps of setup margin
-# for the move from the placement's wire estimate to the global route's.
-GRADE_SETTINGS = MODE_SDC=$(abspath $(GRADE_SDC)) PRE_FLOORPLAN_TCL=$(abspath grade/floorplan.tcl) \
+# The pins keep release 1.0's places and the floorplan the identification tie cells. The macro placement stands the
+# western back-pointer strip lower and thins the cells at the mouths of the passages round both strips, for global
+# placement only, which also spreads the cells further (PLACE_DENSITY_LB_ADDON). The spares are placed after global
+# placement, each macro clock pin gets a tree buffer of its own, and the repairs keep 20 ps of setup margin for the
+# move from the placement's wire estimate to the global route's.
+GRADE_SETTINGS = MODE_SDC=$(abspath $(GRADE_SDC)) FOOTPRINT_TCL=$(abspath grade/pins.tcl) \
+  PRE_FLOORPLAN_TCL=$(abspath grade/floorplan.tcl) \
   MACRO_PLACEMENT_TCL=$(abspath grade/macros.tcl) POST_GLOBAL_PLACE_TCL=$(abspath grade/global_place.tcl) \
-  PRE_DETAIL_PLACE_TCL=$(abspath grade/detail_place_pre.tcl) CTS_MACRO_NET_BUFFER=BUFx12f_ASAP7_75t_SL \
-  SETUP_SLACK_MARGIN=20
+  PRE_DETAIL_PLACE_TCL=$(abspath grade/detail_place_pre.tcl) CTS_MACRO_CLOCK_BUFFER=BUFx8_ASAP7_75t_SL \
+  SETUP_SLACK_MARGIN=20 PLACE_DENSITY_LB_ADDON=0.30
 
 ifneq ($(BUILD),$(GRADE_BUILD))
 
@@ -126,6 +128,7 @@ grade-signoff:
 	@misses=""; \
 	signoff run signoff/bhujia_lzp_1g.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_OUT) || misses="$$misses signoff"; \
 	$(MAKE) --no-print-directory grade-frames || misses="$$misses frames"; \
+	python3 scripts/compare_pins.py views/bhujia_lzp.lef $(GRADE_BUILD)/views/bhujia_lzp.lef || misses="$$misses pins"; \
 	for check in $(GRADE_CHECKS); do \
 	  $(MAKE) --no-print-directory grade-$$check || misses="$$misses $$check"; \
 	done; \
