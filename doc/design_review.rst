@@ -317,3 +317,122 @@ as an ECO on the routed layout of 1.0. The bench runs marked as failing on
      - Models of shift, capture and external test at each corner. The bist
        mode's constraints equal the functional ones and need no model.
      - ``make check-modes``: each model at a top and against flat timing.
+
+Release 2.0
+-----------
+
+The plan for release 2.0, the 1 GHz grade of release 1.1, was reviewed before
+it was handed over, and each finding below was fixed in the plan (G-1 to G-5).
+The rows after them are faults that the grade's own runs found in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G-1
+     - serious
+     - A stage added to the history read, rotate and compare lets the last
+       repeat arc land after S+6, so every bank conflict stalls the position
+       and the workload passes 3.35 cycles per byte.
+     - The schedule of the specification stays. A stage added to the repeat,
+       candidate or window path is won back on the same path.
+     - The grade needs no RTL change for timing (``runs/grade-trial.rst``),
+       so its schedule is release 1.1's: the grade's bench gives 3.28 cycles
+       per byte on the workload and 3.10 on back-to-back frames.
+   * - G-2
+     - serious
+     - A parameter in ``rtl/`` for the grade edits release 1.0's RTL, which
+       renames cells that 1.1's frozen exceptions name, and the bench would
+       run 1.1's logic.
+     - The grade's RTL, test and ``design.json`` changes are patches applied
+       after the ECO's to a copy (``grade/rtl.patch``,
+       ``grade/tests.patch``), with its own constraints (``grade/sdc/``).
+     - The release run rebuilds 1.0 and 1.1 beside the grade. ``make test``
+       runs the grade's bench on its patched copy.
+   * - G-3
+     - serious
+     - Chain and BIST descriptions at fixed paths: a grade placement
+       overwrites 1.x's chains, and the BIST map reads 1.0's RTL.
+     - Each build writes its own chain and BIST descriptions
+       (``doc/generated/2.0/`` for the grade), the BIST map reads the
+       build's RTL, and the grade's gate checks and planted faults read
+       these.
+     - Scan, capture and BIST simulation of each layout, with the planted
+       faults of the grade's sign-off.
+   * - G-4
+     - serious
+     - The outline is fixed and the floorplan check allowed only 52% plus or
+       minus 1%, with no room for a faster synthesis.
+     - A ceiling of 56% at the start for the grade, judged by the floorplan
+       check. The trial measured area and failing paths before any RTL
+       change.
+     - ``runs/grade-trial.rst``: 52.1% at the start. The floorplan check
+       failed at a 50% ceiling.
+   * - G-5
+     - minor
+     - Version 2 for the grade collides with the first metal fix of 1.1, so
+       boot code could clock an 850 MHz part at 1 GHz.
+     - The grade has part number ``0x4C5B`` and block code ``0x4C5A02``,
+       version 0. The version field stays for metal revisions of each part.
+     - The grade's bench reads ID ``0x4C5A0200`` and IDCODE ``0x04C5B001``,
+       and fails with 1.1's part number planted.
+   * - DR-29
+     - serious
+     - Synthesis could not read the parts of the grade's constraints that
+       lie in ``flow/sdc``, warned only, and built the design for area with
+       no clock.
+     - Synthesis gets every folder of the build's constraints, and the build
+       stops when its log shows an unread file or no timed path.
+     - The grade trial's first synthesis (64,166 cells for area) and the
+       guard seen failing on its log.
+   * - DR-30
+     - serious
+     - The mode repairs, the placement steps and the hooks of the tree and
+       the route read ``flow/sdc`` themselves, so they timed the grade at
+       1.176 ns.
+     - They take the build's constraints (``FLOW_SDC_DIR``, ``MODE_SDC``).
+     - The grade trial (written constraints read 1176 ps before the fix).
+   * - DR-31
+     - moderate
+     - A macro clock pin hung after the tree on the net above a leaf loads
+       that net with a buffer sized without it. In the grade one BUFx4f took
+       97 ps to drive 94 fF, and with stronger drivers the pins of two
+       history banks still loaded one net with 121 fF and made its leaves
+       100 ps slow, so clk skew reached 102.1 ps after global route and
+       77.2 ps at a final layout.
+     - In the grade each macro clock pin gets a BUFx8 of its own on that
+       net, so the macro is clocked like the registers of a leaf.
+     - ``runs/grade-1.rst``: skew 30.0 ps at the final layout. The clock
+       check of the grade's sign-off, with its planted loaded leaf.
+   * - DR-32
+     - moderate
+     - The floorplan's tie repair replaces the identification tie cells, so
+       the grade's spare step finds none of the 15 to give a partner.
+     - The grade's floorplan keeps them, and its spare step stops unless it
+       finds exactly 15.
+     - The count check failed with 14 and with 0 of 15.
+   * - DR-33
+     - serious
+     - The release's pin placer orders the pins by the netlist, so a new
+       layout from the grade's netlist moved 410 of the 411 pins along
+       their edges, and the chip could not take the grade in release 1.0's
+       tile.
+     - The grade places every pin where release 1.0's abstract has it.
+     - The grade's sign-off compares its abstract's pins with release 1.0's
+       (passes on 1.1, failed on an earlier grade layout).
+   * - DR-34
+     - moderate
+     - The back-pointer strips leave wires that cross them only M6 and the
+       passages at their ends. In the grade 167 nets cross ``bp0`` near its
+       north end, through the 1.08 um margin above the core, which
+       overflowed after repair.
+     - The grade stands ``bp0`` 1.728 um lower with the rows above it cut,
+       thins the cells at the passages' mouths for global placement, and
+       spreads the placement further.
+     - ``runs/grade-1.rst``: no overflow at the first route or after the
+       repair on the final layout.

@@ -12,6 +12,62 @@ run, on commit ``c86bc6c``, missed one figure of the record (1471 excepted
 endpoints recorded before the last constraint fix, 1483 measured); the
 record was renewed on that run's layout before the second.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz grade of release 1.1: the same function, pins,
+outline, macros and test architecture, with the core clock at 1.000 ns at the
+slow corner (SS, 0.63 V, 100 C) in place of 1.176 ns. It is a new layout from
+RTL, built beside releases 1.0 and 1.1 from the same checkout.
+
+What changed
+~~~~~~~~~~~~
+
+The function is release 1.1's. The RTL differs from 1.1's only in the
+identification codes, since the grade is another part: the IDCODE part number
+is ``0x4C5B`` and the APB block code ``0x4C5A02``, both with version 0, so
+the IDCODE reads ``0x04C5B001`` and the ID register ``0x4C5A0200``. Release
+1.1's RTL, synthesized at 1.000 ns, met the period after the layout's repairs
+(``runs/grade-trial.rst``), so no path needed an RTL change and the schedule
+of the specification stands unchanged. The workload runs at 3.28 cycles per
+byte and back-to-back 4 KiB frames at 3.10, as in release 1.1.
+
+The layout differs from 1.0's where the grade's runs called for it
+(``runs/grade-1.rst``). The western back-pointer strip stands 1.728 um lower,
+global placement keeps the cells thinner at the ends of both strips and
+spreads them further, each macro clock pin has a clock buffer of its own, and
+the spares (720 cells in 36 groups) and the identification partners are
+placed by the flow with the rest, with the spare flops on the clock tree that
+is built with them. Every pin stands where release 1.0 has it.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The grade's changes to the sources are the patches ``grade/rtl.patch`` (with
+the design description's 1.000 ns) and ``grade/tests.patch`` (the expected
+identification codes), applied after the ECO's to a copy in
+``build/grade/src``. The release's targets build the grade's layout in
+``build/grade`` with its own constraints (``grade/sdc/``) and the hooks and
+settings of ``grade/grade.mk``. Its sign-off configuration is
+``signoff/bhujia_lzp_1g.toml``, named ``bhujia_lzp_1g``, with the locked
+limits of the grade.
+
+=========================  =====================================================
+command                    what it does
+=========================  =====================================================
+``make grade-gds``         the grade's layout to its final GDS and DEF
+``make grade-views``       its abstract, functional and test-mode timing models
+``make grade-handoff``     copies them into ``views/2.0/``
+``make grade-signoff``     its sign-off and every own check on its layout
+``make grade-release``     a clean rebuild of the grade, then ``grade-signoff``
+``make signoff``           releases 1.0 and 1.1 (``signoff-1x``), then the grade
+``make grade-NAME``        any other target of the release on the grade's build
+=========================  =====================================================
+
+The grade's chain, BIST, pin and spare descriptions are in
+``doc/generated/2.0/``, written from its own layout and patched sources, and
+its gate-level checks and planted faults read those.
+
 Release 1.1
 -----------
 
