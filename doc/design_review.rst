@@ -436,3 +436,14 @@ The rows after them are faults that the grade's own runs found in the flow.
        spreads the placement further.
      - ``runs/grade-1.rst``: no overflow at the first route or after the
        repair on the final layout.
+   * - DR-35
+     - moderate
+     - The grade's gate-level BIST and four-state benches ran ``clk`` at
+       1.176 ns, and its capture bench gave a 0.588 ns capture pulse, as
+       release 1.1's do, so BIST through the TAP was not run at the grade's
+       period.
+     - The grade's test patch sets ``clk`` to 1.000 ns in those three benches
+       (``grade/tests.patch``).
+     - ``make grade-gate-checks`` on the final layout: BIST done read
+       21.68 us after the start (25.48 us at 1.176 ns), scan shift, capture
+       and four-state check passed.
