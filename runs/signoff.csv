@@ -15,6 +15,22 @@ bhujia_lzp,setup_slack_ns,0.061381
 bhujia_lzp,synth_cells,64613
 bhujia_lzp,timed_endpoints,87775
 bhujia_lzp,wire_length_um,768164
+bhujia_lzp_1g,bench_cycles,134379
+bhujia_lzp_1g,bench_cycles_per_byte,3.28
+bhujia_lzp_1g,bench_frames4k_cycles_per_byte,3.1
+bhujia_lzp_1g,cell_area_um2,10403.9
+bhujia_lzp_1g,core_area_um2,47415
+bhujia_lzp_1g,die_area_um2,48389.2
+bhujia_lzp_1g,excepted_endpoints,1483
+bhujia_lzp_1g,exceptions,36
+bhujia_lzp_1g,hold_slack_ns,0.011999
+bhujia_lzp_1g,max_delays_ns,51
+bhujia_lzp_1g,period_ns,1
+bhujia_lzp_1g,power_mw,76.394
+bhujia_lzp_1g,setup_slack_ns,0.014214
+bhujia_lzp_1g,synth_cells,65581
+bhujia_lzp_1g,timed_endpoints,87787
+bhujia_lzp_1g,wire_length_um,664306
 bhujia_lzp_eco,bench_cycles,134409
 bhujia_lzp_eco,bench_cycles_per_byte,3.28
 bhujia_lzp_eco,bench_frames4k_cycles_per_byte,3.1
