@@ -36,7 +36,9 @@ constraints    SDC of each mode (func, shift, capture, bist and       ``bhujia_l
 
 The abstract, the three timing models and the nine test models of release
 1.1 are committed in ``views/1.1/``, so you can place and time the block
-without running the flow. Those of release 1.0 stay in ``views/``.
+without running the flow. Those of release 1.0 stay in ``views/``. Those of
+release 2.0, the 1 GHz grade, are in ``views/2.0/`` (Release 2.0, the 1 GHz
+grade).
 ``make eco-views`` builds the views of release 1.1 from the ECO's layout into
 ``build/eco/views/``, and the ECO's sign-off (``make eco-signoff``) writes the
 test models into its ``modes/`` folder with ``make check-modes``. For release
@@ -316,6 +318,74 @@ written from the layout by ``eco/spare_table.py`` (``make spares``).
 To fix the logic in metal only, map the change onto named spares, leave each
 gate that it replaces in place with its inputs tied, and run the route and
 view steps as for an identification bit.
+
+Release 2.0, the 1 GHz grade
+----------------------------
+
+Release 2.0 is another part with release 1.1's function: the same outline,
+pins, macros, supplies, resets, modes and test access, in a new layout that
+runs ``clk`` at 1 GHz. Everything above holds for it, except what this
+section gives. Its views are committed in ``views/2.0/`` (abstract,
+functional models at each corner, and the test modes' models in
+``views/2.0/modes/``), and its chain, BIST, pin and spare descriptions in
+``doc/generated/2.0/``. ``make grade-views`` builds every view of the grade,
+the layout, netlist, SPEF and SDC included, into ``build/grade/views/``.
+
+What differs for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===================================  ===================================
+item                       release 1.1                          release 2.0
+=========================  ===================================  ===================================
+``clk`` in func and bist   850 MHz (1.176 ns)                   1 GHz (1.000 ns)
+``clk`` capture pulse      at 850 MHz                           at 1 GHz
+IDCODE                     ``0x14C5A001``: part ``0x4C5A``,     ``0x04C5B001``: part ``0x4C5B``,
+                           version 1                            version 0
+APB ID register            ``0x4C5A0101``                       ``0x4C5A0200``
+outline, pins, supplies    release 1.0's                        unchanged: every pin where release
+                                                                1.0's abstract has it
+power on the workload      66.4 mW                              76.4 mW
+static drop                1.55%                                1.82%
+spare cells                740 in 37 groups                     720 in 36 groups
+=========================  ===================================  ===================================
+
+Read the part number before you raise ``clk`` above 850 MHz: a part that
+reads ``0x4C5A`` is not timed at 1 GHz. The version field of each part
+starts at its first revision and counts that part's metal revisions.
+
+The pins of the grade equal release 1.0's, so the grade drops into the same
+tile and takes the same bumps (``make grade-signoff`` compares the grade's
+abstract with release 1.0's). Time it with the models in ``views/2.0/``,
+since its internal paths and clock insertion are its own.
+
+Clock insertion of the grade, in ps, from the clock check on its extracted
+final layout:
+
+=========  ======================  ======================  ======================
+clock      slow                    typical                 fast
+=========  ======================  ======================  ======================
+``clk``    227.7 (214.0 to 249.3)  178.8 (167.8 to 198.7)  153.5 (144.1 to 172.6)
+``pclk``   91.5 (85.3 to 93.0)     68.6 (63.9 to 70.1)     56.7 (52.7 to 58.1)
+``tck``    78.2 (77.7 to 78.9)     58.6 (58.0 to 59.2)     48.4 (47.4 to 49.0)
+=========  ======================  ======================  ======================
+
+The figures are from ``make grade-check-clocks`` on the grade's sign-off
+layout (the grade's sign-off record). Its models agree with flat timing
+within 1.0 ps on every data port at each corner, in func and in each test
+mode.
+
+Memory BIST at 1 GHz takes 20,480 ``clk`` cycles for all twelve macros
+(20.5 us) and 2,560 for the eleven smaller ones (2.6 us). On the grade's
+routed netlist at 1.000 ns, with BIST_STATUS scanned every 0.8 us, done was
+read 21.7 us after the start.
+
+Its identification cells are the same 15 pairs as in release 1.1, with
+every version bit tied to ``u_low``. The grade's sign-off does not run the
+metal-only trial of release 1.1 (``make eco-metal-trial``) on its layout.
+Its spare cells are of release 1.1's kinds and are placed by the flow with
+the logic, each spare flop on the ``clk`` leaf that the tree built for it;
+the table is in the spare description of the grade
+(``doc/generated/2.0/spares.rst``).
 
 Estimates
 ---------

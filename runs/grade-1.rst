@@ -1,5 +1,5 @@
 Grade closure: the 1 GHz layout from the trial to the final database
-===================================================================
+====================================================================
 
 The trial (``runs/grade-trial.rst``) left three things between release 1.1's
 logic and a 1.000 ns layout: the ``m_seq_tready`` paths 7.7 ps short after
