@@ -1,16 +1,30 @@
 Bhujia-LZP releases
 ===================
 
-Release 1.1 is the current hand-off of Bhujia-LZP to chip integration. It is
-release 1.0's routed block with a functional ECO, so the placement, the clock
-tree and the routing of 1.0 are kept, and only the changed logic, the spare
-cells and their wires are new. Release 1.1 is commit ``a311ee8``. Its
-release run (``make signoff SIGNOFF_ARGS=--release`` on a clean checkout,
-``runs/release-1.1.rst``) ended in SIGNOFF PASS under the release bars for
-1.0 and for 1.1, and every own check passed on both layouts. A first release
-run, on commit ``c86bc6c``, missed one figure of the record (1471 excepted
-endpoints recorded before the last constraint fix, 1483 measured); the
-record was renewed on that run's layout before the second.
+Releases 1.1 and 2.0 are the current hand-offs of Bhujia-LZP to chip
+integration. Release 1.1 runs ``clk`` at 850 MHz. It is release 1.0's routed
+block with a functional ECO, so the placement, the clock tree and the routing
+of 1.0 are kept, and only the changed logic, the spare cells and their wires
+are new. Release 2.0 is the 1 GHz grade of release 1.1, a part of its own
+with a new layout in release 1.0's outline and pins.
+
+Release 2.0 is commit ``3d788d0``. Its release run (``runs/release-2.0.rst``)
+is ``make grade-release SIGNOFF_ARGS=--release`` on a clean checkout of that
+commit, and ``make signoff-1x SIGNOFF_ARGS=--release`` on a clean checkout of
+commit ``71ef00d`` for releases 1.0 and 1.1, which differs from
+``3d788d0`` only in the grade's test patch, records and documents. Both ended in
+SIGNOFF PASS under the release bars, for release 2.0 (``bhujia_lzp_1g``, 31
+checks passed, its ten planted faults and the record included), release 1.0
+(31) and release 1.1 (32), and every own check passed on all three
+layouts.
+
+Release 1.1 is commit ``a311ee8``. Its release run (``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout, ``runs/release-1.1.rst``) ended
+in SIGNOFF PASS under the release bars for 1.0 and for 1.1, and every own
+check passed on both layouts. A first release run, on commit ``c86bc6c``,
+missed one figure of the record (1471 excepted endpoints recorded before the
+last constraint fix, 1483 measured); the record was renewed on that run's
+layout before the second.
 
 Release 2.0
 -----------
@@ -45,7 +59,7 @@ How it is built
 
 The grade's changes to the sources are the patches ``grade/rtl.patch`` (with
 the design description's 1.000 ns) and ``grade/tests.patch`` (the expected
-identification codes), applied after the ECO's to a copy in
+identification codes, and ``clk`` at 1.000 ns in the gate-level benches), applied after the ECO's to a copy in
 ``build/grade/src``. The release's targets build the grade's layout in
 ``build/grade`` with its own constraints (``grade/sdc/``) and the hooks and
 settings of ``grade/grade.mk``. Its sign-off configuration is

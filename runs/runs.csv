@@ -35,3 +35,5 @@ record-1.1,sign-off record (exceptions only),,,,,,,,
 grade-trial,global route,-7.7,-37.9,35.4,3,,10540.8,52,76375
 grade-1,final,20.7,0.0,12.4,0,0,10403.9,52,74647
 grade-signoff-1,final,14.2,0.0,12.0,0,0,10403.9,52,74647
+release-2.0,final,14.2,0.0,12.0,0,0,10403.9,52,74647
+release-1.1-3,final,61.4,0.0,11.9,,0,10426.1,54,74047
