@@ -10,6 +10,8 @@ and no path had a wire share above 16%, so the grade keeps release 1.1's RTL
 ``make grade-gds`` from the floorplan on, 8 threads, with the spares of the
 grade's placement hook from run 5 on. The final layout is run 11, at commit
 ``b8b50de``; its timing needed no ECO stage after routing.
+Their rows in the run table are ``grade-1-run4`` to ``grade-1-run10``, with
+the figures that this record gives, and ``grade-1`` for run 11.
 
 Clock tree
 ----------

@@ -15,6 +15,9 @@ build folders, made beside each other at 8 threads for the flow:
 gate-level benches' clock, which releases 1.0 and 1.1 do not read), the
 grade's record rows, run records and documents. signoff 1.6d.
 
+Their rows in the run table are ``release-2.0``, ``release-1.0-3`` and
+``release-1.1-3``, with sign-off's slack, as the earlier release rows have.
+
 Release 2.0, the grade
 ----------------------
 

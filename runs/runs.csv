@@ -33,7 +33,16 @@ release-1.1,final,61.4,0.0,11.9,,0,10426.1,54,74047
 release-1.1-2,final,61.4,0.0,11.9,,0,10426.1,54,74047
 record-1.1,sign-off record (exceptions only),,,,,,,,
 grade-trial,global route,-7.7,-37.9,35.4,3,,10540.8,52,76375
-grade-1,final,20.7,0.0,12.4,0,0,10403.9,52,74647
-grade-signoff-1,final,14.2,0.0,12.0,0,0,10403.9,52,74647
-release-2.0,final,14.2,0.0,12.0,0,0,10403.9,52,74647
+grade-1-run4,global route,11.3,,,3,,,,
+grade-1-run5,global route,,,,3,,,,
+grade-1-run6,global route,,,,1,,,,
+grade-1-run7,global route,,,,1,,,,
+grade-1-run8,global route,,,,0,,,,
+grade-1-run9,global route,,,,16,,,,
+grade-1-run10,final,,,,0,,,,
+grade-1,final,20.7,0.0,12.4,0,0,10403.9,54,74647
+grade-signoff-1,final,14.2,0.0,12.0,0,0,10403.9,54,74647
+release-2.0,final,14.2,0.0,12.0,0,0,10403.9,54,74647
+release-1.0-3,final,61.4,0.0,12.0,0,0,10333.6,54,73152
 release-1.1-3,final,61.4,0.0,11.9,,0,10426.1,54,74047
+grade-gates-1,gate-level simulation at 1.000 ns (passed),,,,,,,,
