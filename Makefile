@@ -512,4 +512,5 @@ place-picture: $(PLACED_DEF)
 
 include scripts/test_modes.mk
 include eco/eco.mk
+include scripts/patched.mk
 include grade/grade.mk
