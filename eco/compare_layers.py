@@ -39,7 +39,14 @@ def main():
     parser.add_argument("before", help="DEF of the layout before the change")
     parser.add_argument("after", help="DEF of the layout after the change")
     parser.add_argument("--changed", action="append", default=[], help="net that the change may rewire")
+    parser.add_argument("--changed-file", help="file of the nets that the change may rewire, one a line")
+    parser.add_argument("--count", type=int, help="number of nets that the change must rewire")
     arguments = parser.parse_args()
+    if arguments.changed_file:
+        with open(arguments.changed_file) as handle:
+            arguments.changed += [line.strip() for line in handle if line.strip()]
+    if not arguments.changed:
+        raise SystemExit("compare_layers: FAIL: no changed net given")
 
     before = sections(arguments.before)
     after = sections(arguments.after)
@@ -64,6 +71,8 @@ def main():
         misses.append(f"{len(differing)} other nets differ, the first {differing[0]}")
     rewired = sorted(name for name in changed if before["NETS"].get(name) != after["NETS"].get(name))
     print(f"nets: {len(after['NETS'])} compared, {len(rewired)} of {len(changed)} changed nets rewired")
+    if arguments.count is not None and len(rewired) != arguments.count:
+        misses.append(f"{len(rewired)} nets rewired, not {arguments.count}")
     if before["SPECIALNETS"] != after["SPECIALNETS"]:
         misses.append("the supply nets differ")
 

@@ -53,8 +53,8 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(SYNTH_SCRIPT) $(SDC_FILES)
 define eco_stage
 ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_SDC=eco.sdc ECO_BASE=$(abspath $(ECO_BASE)) ECO_EDITS=$(abspath $(ECO_BUILD))/edits.tcl \
   $(call eco_orfs,$(or $(5),$(ECO_BUILD))) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) \
-  > $(or $(5),$(ECO_BUILD))/$(2).log 2>&1 || { tail -30 $(or $(5),$(ECO_BUILD))/$(2).log; false; }; \
-grep -E '^(Patch|Spares|Place|Repair|Route|Retie|ECO):' $(or $(5),$(ECO_BUILD))/$(2).log
+  > $(or $(5),$(ECO_BUILD))/$(2).log 2>&1 || { tail -30 $(or $(5),$(ECO_BUILD))/$(2).log; false; } && \
+{ grep -E '^(Patch|Spares|Place|Repair|Route|Retie|ECO):' $(or $(5),$(ECO_BUILD))/$(2).log || true; }
 endef
 
 # Stages on the release database: patch the changed cones, add spares, place, repair, route and fill

@@ -36,8 +36,8 @@ GRADE_EXTRA_CHECKS =
 # Throughput on back-to-back 4 KiB frames, at most 2% over release 1.0's 3.10 cycles a byte
 GRADE_FRAMES_MAX = 3.16
 
-# The metal-only trial moves two bits that read 0 in the grade's version 0 and manufacturer code
+# The metal-only trial moves two bits that read 0 in the grade's version 0 and manufacturer code, and the
+# retie stage lists their nets, which synthesis may have renamed
 GRADE_METAL_BITS = version 1 high manufacturer 0 high
-GRADE_METAL_NETS = --changed 'id_version\[1\]' --changed 'id_manufacturer\[0\]'
 
 $(eval $(call patched_build,GRADE,grade))

@@ -18,7 +18,6 @@
 #   NAME_CHECKS           the release's own checks, run on the patched build as prefix-CHECK
 #   NAME_EXTRA_CHECKS     further make targets of the project's own checks on the build
 #   NAME_METAL_BITS       identification bits that the metal-only trial moves, as field, bit and level triples
-#   NAME_METAL_NETS       the nets that the trial may change, for the layer comparison
 
 define patched_build
 $(1)_SRC = $$($(1)_BUILD)/src
@@ -127,7 +126,8 @@ $(2)-metal-trial:
 	ECO_BITS='$$($(1)_METAL_BITS)' $$(call eco_stage,eco/retie.tcl,metal_1,metal_0.odb,metal_1.odb,$$($(1)_METAL_BUILD))
 	$$(call eco_stage,eco/route.tcl,metal_2,metal_1.odb,metal_2,$$($(1)_METAL_BUILD))
 	ODB_FILE=$$($(1)_METAL_RESULTS)/metal_2.odb DEF_FILE=$$($(1)_METAL_BUILD)/metal.def $$(WRITE_DEF) > $$($(1)_METAL_BUILD)/write_def.log
-	python3 eco/compare_layers.py $$($(1)_BUILD)/final/bhujia_lzp.def $$($(1)_METAL_BUILD)/metal.def $$($(1)_METAL_NETS)
+	python3 eco/compare_layers.py $$($(1)_BUILD)/final/bhujia_lzp.def $$($(1)_METAL_BUILD)/metal.def \
+	  --changed-file $$($(1)_METAL_RESULTS)/changed_nets.txt --count $$(words $$(filter high low,$$($(1)_METAL_BITS)))
 
 # Sign-off and the project's own checks on the layout
 .PHONY: $(2)-signoff $(2)-release test-$(2)
