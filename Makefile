@@ -514,3 +514,4 @@ include scripts/test_modes.mk
 include eco/eco.mk
 include scripts/patched.mk
 include grade/grade.mk
+include lp/lp.mk

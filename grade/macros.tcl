@@ -7,10 +7,11 @@ source [file join [file dirname [info script]] .. flow macros.tcl]
 # end. In the grade 167 nets cross it near its north end and 111 near its south end (1.0: 121 and 314), since the
 # APB registers now sit east of it, and the margin overflowed by one track after repair, also with the strip 0.576
 # um lower. Its soft blockage in front of its pins moves with it, and the rows left in its new northern channel are
-# cut back as the release cuts them in the southern one.
+# cut back as the release cuts them in the southern one. A build whose nets cross more at the south end stands
+# it less low (STRIP_DROP, in um).
 set strip [find_macro u_trace.u_bp0.u_macro]
 set old_box [$strip getBBox]
-set drop 1.728
+set drop [expr { [info exists ::env(STRIP_DROP)] ? $::env(STRIP_DROP) : 1.728 }]
 $strip setPlacementStatus PLACED
 place_macro -macro_name [$strip getName] -location [list [ord::dbu_to_microns [$old_box xMin]] \
   [expr { [ord::dbu_to_microns [$old_box yMin]] - $drop }]] -orientation [$strip getOrient]

@@ -1,0 +1,257 @@
+# Bhujia-LZP release 1.2 sign-off: release 1.1 with clock gating, a new layout from the patched RTL
+
+include = ["signoff/bhujia_lzp_lp.limits.toml", "flow/bumps.toml"]
+design = "build/lp/design.json"
+
+[vars]
+build = "build/lp"
+
+[files]
+synth = "$build/synth/bhujia_lzp.v"
+def = "$build/final/bhujia_lzp.def"
+gds = "$build/final/bhujia_lzp.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["eco/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["eco/sdc/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["eco/sdc/bist.sdc"]
+
+# Interfaces that stay timed outside the modes of their budgets
+[[timing.port]]
+name = ["s_byte_*", "s_cand_*"]
+modes = ["shift", "capture", "bist"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["m_seq_*"]
+modes = ["shift", "capture", "bist"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["tap_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_bnd_in"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.235]
+
+# Drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["$build/src/tb/lzp_fault_pkg.sv", "$build/src/tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["$build/src/tb/lzp_fault_pkg.sv", "$build/src/tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["$build/src/tb/lzp_fault_pkg.sv", "$build/src/tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["$build/src/tb/lzp_fault_pkg.sv", "$build/src/tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["$build/src/tb/lzp_fault_pkg.sv", "$build/src/tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["$build/src/tb/lzp_fault_pkg.sv", "$build/src/tb/macros/fakeram7_2048x39.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_bnd_*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain, in every mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_reset_sync.stage[1]", "u_pclk_reset_sync.stage[1]"]
+reason = "each domain's synchronized reset also clears the other domain's end of the configuration handshake, and there it reaches only the asynchronous set or reset of a two-flop synchronizer: the core's reset sets the pclk copy of the core's request, and the APB reset holds the clk synchronizer of presetn until the APB side has been reset"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n, so that TMS is obeyed from the first tck edge after release; its release is bounded to one tck period in the constraints, and it also clears the BIST start synchronizer on clk"
+
+# Synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.snap_req"]
+reason = "configuration and snapshot request toggles from pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_cfg_seen.stage", "u_apb.u_snap_seen.stage"]
+reason = "acknowledge toggles from clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_wanted", "u_parse.idle"]
+reason = "request for CTRL after a core reset, and the parser's idle level for STATUS"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_toggle"]
+reason = "BIST start toggle from tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "BIST done from clk"
+
+# Data held across a handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.transfer_q"]
+reason = "configuration held on pclk until the request toggle has been taken on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.bytes_snapshot", "u_apb.sequences_snapshot", "u_apb.frames_snapshot", "u_apb.bad_slots_snapshot", "u_apb.clipped_snapshot", "u_apb.cycles_snapshot"]
+reason = "counter snapshots are loaded on clk only while a snapshot request is pending, and pclk reads them only after the acknowledge has come back through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_mask"]
+reason = "BIST mask held on tck until the start toggle has been taken on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+reason = "BIST fail flags are static once done, and tck reads them only after the synchronized done"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_*_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk flops to pclk flops, inserted when the chains are stitched"
+
+[[allow]]
+what = "constant_output"
+names = ["m_seq_tkeep"]
+reason = "every sequence beat carries eight valid bytes, so tkeep is all ones by the interface description"
+
+# Planted faults for the project's own checks, on release 1.2's layout and descriptions
+[[fault]]
+name = "scan_chain_order"
+build = "python3 tests/faults/swap_scan_inputs.py build/lp/results/asap7/bhujia_lzp/base/6_final.v doc/generated/1.2/chains.txt"
+command = "make lp-scan-sim"
+says = "bits wrong"
+needs = ["build/lp/results/asap7/bhujia_lzp/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "capture_bypass_broken"
+build = "python3 tests/scan_shift/gate_netlist.py break-bypass build/lp/results/asap7/bhujia_lzp/base/6_final.v u_input.u_hist0.u_macro"
+command = "make lp-capture-sim"
+says = "unload depends on the macro contents"
+needs = ["build/lp/results/asap7/bhujia_lzp/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "bist_macro_map"
+build = "sed -i -e 's/u_trace.u_bp0.u_macro/u_trace.u_bpX.u_macro/' -e 's/u_trace.u_bp1.u_macro/u_trace.u_bp0.u_macro/' -e 's/u_trace.u_bpX.u_macro/u_trace.u_bp1.u_macro/' doc/generated/1.2/bist.txt"
+command = "make lp-bist-sim"
+says = "BIST: FAIL"
+needs = ["build/lp/results/asap7/bhujia_lzp/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "handshake_reset_alone"
+build = "sed -i 's/.core_crossing_rst_n (core_crossing_rst_n),/.core_crossing_rst_n (clk_reset_sync),/' build/lp/src/rtl/bhujia_lzp.sv"
+fails = "bench"
+
+[[fault]]
+name = "status_without_request"
+build = "sed -i 's/idle_sync, cfg_busy}/idle_sync, cfg_pending}/' build/lp/src/rtl/lzp_apb.sv"
+fails = "bench"
+
+[[fault]]
+name = "reset_order"
+build = "sed -i 's/.core_crossing_rst_n (core_crossing_rst_n),/.core_crossing_rst_n (clk_reset_sync),/' build/lp/src/rtl/bhujia_lzp.sv"
+command = "make lp-xcheck"
+says = "xcheck: FAIL"
+
+[[fault]]
+name = "identification_of_release_1_1"
+build = "sed -i \"s/.VERSION      (4'd2)/.VERSION      (4'd1)/\" build/lp/src/rtl/bhujia_lzp.sv"
+fails = "bench"
+
+[[fault]]
+name = "gate_misses_load_term"
+build = "sed -i 's/assign count_load = !rst_n || end_count_valid || /assign count_load = !rst_n || /' build/lp/src/rtl/lzp_input.sv"
+command = "make lockstep"
+says = "lockstep: FAIL"
+
+[[fault]]
+name = "loaded_clock_leaf"
+build = "python3 tests/faults/load_clock_net.py build/lp/views/bhujia_lzp_slow.spef"
+command = "make lp-check-clocks"
+says = "fail  skew at slow"
+needs = ["build/lp/results/asap7/bhujia_lzp/base/6_final.odb", "build/lp/views/bhujia_lzp_slow.spef", "build/lp/views/bhujia_lzp_typical.spef", "build/lp/views/bhujia_lzp_fast.spef"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/lp/final/bhujia_lzp.def"
+command = "python3 scripts/check_vt.py build/lp/final/bhujia_lzp.def"
+says = "fail  SLVT share"
+needs = ["build/lp/final/bhujia_lzp.def"]
+
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_chain.py build/lp/place/placed.def"
+command = "make lp-check"
+says = "FAIL  chain"
+needs = ["build/lp/place/placed.def", "build/lp/floorplan/floorplan.def"]
+
+# Views that integration takes for release 1.2, committed under views/1.2/
+[[rebuilt]]
+committed = "views/1.2/*.lef"
+built = "$build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/1.2/*.lib"
+built = "$build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/1.2/modes/*.lib"
+built = "$build/views/modes/*.lib"
