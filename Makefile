@@ -384,7 +384,7 @@ EQUIV_BUDGET = 900
 SIGNOFF_CORES = 8
 EARLY_OUT = build/signoff/early
 SIGNOFF_CI_OUT = build/signoff/ci
-TEST_STEPS = model signoff ci-flow equiv early vt xcheck eco grade
+TEST_STEPS = model signoff ci-flow equiv early vt xcheck eco grade lp lockstep
 
 .PHONY: flow-check equiv early test $(addprefix test-,$(TEST_STEPS))
 
