@@ -483,11 +483,13 @@ signoff-1x:
 	$(MAKE) --no-print-directory eco-signoff || misses="$$misses eco-signoff"; \
 	if [ -n "$$misses" ]; then echo "signoff-1x: FAIL ($$misses )"; false; else echo "signoff-1x: all passed"; fi
 
-# The same for releases 1.0 and 1.1, and then for the 1 GHz grade, release 2.0
+# The same for releases 1.0 and 1.1, then for the 1 GHz grade, release 2.0, and for release 1.2
+# The three parts share no build folder, so each may run alone on its own clean checkout of the same commit.
 signoff:
 	@misses=""; \
 	$(MAKE) --no-print-directory signoff-1x || misses="$$misses signoff-1x"; \
 	$(MAKE) --no-print-directory grade-release || misses="$$misses grade-release"; \
+	$(MAKE) --no-print-directory lp-release || misses="$$misses lp-release"; \
 	if [ -n "$$misses" ]; then echo "signoff: FAIL ($$misses )"; false; else echo "signoff: all passed"; fi
 
 # The README's picture of the final layout, drawn from the DEF so that the outline, the macros with their names,
