@@ -64,3 +64,13 @@ lp-cell-power:
 	python3 scripts/cell_power.py --report $(LP_SIGNOFF_OUT)/report.json --instances $(LP_SIGNOFF_OUT)/power/instances.tsv \
 	  --def $(LP_BUILD)/final/bhujia_lzp.def --limits signoff/bhujia_lzp_lp.limits.toml --max-mw $(CELL_POWER_MAX) \
 	  --table $(LP_BUILD)/cell_power.rst
+
+# Power of the ungated trial by register group, from the workload's gate-level activity on its clock tree
+# It builds nothing, so run make ungated-cts first; a missing database fails it.
+TRIAL_POWER_WORK = $(UNGATED_BUILD)/power
+
+.PHONY: trial-power
+trial-power:
+	python3 scripts/trial_power.py --design $(UNGATED_DESIGN) \
+	  --odb $(UNGATED_BUILD)/results/asap7/bhujia_lzp/base/4_cts.odb --sdc $(UNGATED_SDC) \
+	  --router "$(OPENROAD_EXE)" --verilate "$(SIM_VERILATE)" --work $(TRIAL_POWER_WORK)
