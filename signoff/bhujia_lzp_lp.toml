@@ -58,6 +58,13 @@ name = ["scan_in*", "scan_bnd_in"]
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.235]
 
+# The chains that end on a test bypass register are not clocked outside scan test, since the bypass gates are closed
+# there, so their outputs keep the budget that the constraints give them outside shift.
+[[timing.port]]
+name = ["scan_out*", "scan_bnd_out"]
+modes = ["func", "bist"]
+output_ns = [0.0, 4.0]
+
 # Drivers and loads
 [[timing.port]]
 name = ["*"]
