@@ -74,3 +74,14 @@ trial-power:
 	python3 scripts/trial_power.py --design $(UNGATED_DESIGN) \
 	  --odb $(UNGATED_BUILD)/results/asap7/bhujia_lzp/base/4_cts.odb --sdc $(UNGATED_SDC) \
 	  --router "$(OPENROAD_EXE)" --verilate "$(SIM_VERILATE)" --work $(TRIAL_POWER_WORK)
+
+# Load rates on the workload: of release 1.1's register groups, counted from their load conditions, and of
+# release 1.2's gates, counted from their enables
+.PHONY: trial-rates lp-rates
+trial-rates: $(UNGATED_DESIGN)
+	python3 tests/power/load_rates.py --design $(UNGATED_DESIGN) --groups tests/power/groups_1_1.tsv --case workload \
+	  --work $(UNGATED_BUILD)/rates
+
+lp-rates: $(LP_DESIGN)
+	python3 tests/power/load_rates.py --design $(LP_DESIGN) --groups tests/power/gates_1_2.tsv --case workload \
+	  --work $(LP_BUILD)/rates
