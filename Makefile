@@ -267,7 +267,7 @@ check-clocks:
 	    $(ORFS) run RUN_SCRIPT=scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_$$corner \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > $(VIEWS)/check_clocks_$$corner.log 2>&1 \
 	    || failed=$$((failed + 1)); \
-	  grep -E '^(Clock|  earliest|pass |fail |Error)' $(VIEWS)/check_clocks_$$corner.log; \
+	  grep -E '^(Clock|  earliest|pass |fail |note |Error)' $(VIEWS)/check_clocks_$$corner.log; \
 	done; \
 	{ echo "Clock insertion at the registers of bhujia_lzp, in ps, from make check-clocks"; echo; \
 	  echo '$(CLOCK_BORDER)'; echo 'clock   corner    registers  earliest  mean      latest    skew'; \

@@ -28,12 +28,42 @@ set ::clock_tree_built 1
 source $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
+# Tell whether a clock pin is fed, through buffers and inverters, by a clock gate that has a clock at its input
+# and passes none, which is a gate that the mode's constants hold closed
+proc behind_closed_gate { pin } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      return 0
+    }
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    if { [string match ICG* $master] } {
+      set input [get_pins -quiet [get_full_name $cell]/CLK]
+      return [expr { $input != "" && [llength [get_property $input clocks]] > 0 }]
+    }
+    if { ![regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      return 0
+    }
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if { [llength $pin] != 1 } {
+      return 0
+    }
+  }
+  return 0
+}
+
 # Collect the clock arrival at every register of the checked and the reported clocks
 # Macros are clocked one buffer early on purpose and clock gates are part of the tree, so both are left out.
 # The arrival is taken midway between the early and late figure, which lie 5% either side of the plain delay.
 set clock_names [lsort -unique [concat $clock_name $reported]]
 set block [ord::get_db_block]
 set unclocked {}
+set held {}
 foreach name $clock_names {
   set arrivals($name) {}
   set macros($name) 0
@@ -42,7 +72,11 @@ foreach name $clock_names {
 foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if { ![llength $clocks] } {
-    lappend unclocked [get_full_name $pin]
+    if { [behind_closed_gate $pin] } {
+      lappend held [get_full_name $pin]
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
     continue
   }
   set names {}
@@ -91,6 +125,9 @@ foreach pin [all_registers -clock_pins] {
 # Judge insertion and skew of the checked clock, and report the others
 if { [llength $unclocked] } {
   fail "[llength $unclocked] registers get no clock, such as [lindex $unclocked 0]"
+}
+if { [llength $held] } {
+  puts "note  [llength $held] registers sit behind clock gates that this mode holds closed, such as [lindex $held 0]"
 }
 set rows {}
 foreach name $clock_names {
