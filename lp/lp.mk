@@ -9,13 +9,14 @@ UNGATED_BUILD = build/lp-ungated
 UNGATED_PATCHES = $(ECO_PATCHES) lp/version.patch lp/tests.patch
 LP_PATCHES = $(UNGATED_PATCHES) lp/rtl.patch
 
-# Release 1.1's constraints, and the grade's layout scripts: release 1.0's pins, the identification tie cells,
+# Release 1.1's constraints, with the scan outputs' delays outside shift taken from the mean clock arrival
+# (lp/sdc/), and the grade's layout scripts: release 1.0's pins, the identification tie cells,
 # the macro placement, the spares after global placement and a tree buffer for each macro clock pin
 # The western back-pointer strip stands 1.152 um (24 M4 pitches) lower than in release 1.0, which leaves equal
 # passages of about 2.3 um above and below it. With the grade's 1.728 um the southern passage overflowed by one
 # track after repair.
-LP_SDC = eco/sdc/func.sdc
-LP_SDC_FILES = $(sort $(wildcard eco/sdc/*.sdc flow/sdc/*.tcl)) eco/sdc/resets.tcl $(LP_SDC)
+LP_SDC = lp/sdc/func.sdc
+LP_SDC_FILES = $(sort $(wildcard lp/sdc/*.sdc lp/sdc/*.tcl eco/sdc/*.sdc flow/sdc/*.tcl)) eco/sdc/resets.tcl $(LP_SDC)
 LP_DOC = doc/generated/1.2
 LP_FLOW_FILES = $(sort $(wildcard grade/*.tcl))
 LP_MAX_UTILIZATION = 56

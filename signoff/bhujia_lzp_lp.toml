@@ -14,19 +14,19 @@ gds = "$build/final/bhujia_lzp.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["eco/sdc/func.sdc"]
+sdc = ["lp/sdc/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["eco/sdc/shift.sdc"]
+sdc = ["lp/sdc/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["eco/sdc/capture.sdc"]
+sdc = ["lp/sdc/capture.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["eco/sdc/bist.sdc"]
+sdc = ["lp/sdc/bist.sdc"]
 
 # Interfaces that stay timed outside the modes of their budgets
 [[timing.port]]
@@ -59,7 +59,7 @@ modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.235]
 
 # The chains that end on a test bypass register are not clocked outside scan test, since the bypass gates are closed
-# there, so their outputs keep the budget that the constraints give them outside shift.
+# there, so their outputs keep the budget that the constraints give them outside shift (lp/sdc/scan_outputs.tcl).
 [[timing.port]]
 name = ["scan_out*", "scan_bnd_out"]
 modes = ["func", "bist"]
@@ -228,6 +228,21 @@ name = "gate_misses_load_term"
 build = "sed -i 's/assign count_load = !rst_n || end_count_valid || /assign count_load = !rst_n || /' build/lp/src/rtl/lzp_input.sv"
 command = "make lockstep"
 says = "lockstep: FAIL"
+
+[[fault]]
+name = "gate_scan_enable_inverted"
+build = "sed -i 's/    .SE   (scan_en),/    .SE   (!scan_en),/' build/lp/src/rtl/lzp_clock_gate.sv"
+fails = "bench"
+
+[[fault]]
+name = "early_job_strobe_widened"
+build = "sed -i 's/assign job_early = go_early \\&\\& !prep_frame_end \\&\\& !prep_long \\&\\& has_job;/assign job_early = go_early \\&\\& !prep_frame_end \\&\\& has_job;/' build/lp/src/rtl/lzp_parse.sv"
+fails = "bench"
+
+[[fault]]
+name = "gate_closed_in_reset"
+build = "sed -i 's/assign result_load = !rst_n || d_valid;/assign result_load = rst_n || d_valid;/' build/lp/src/rtl/lzp_repeat.sv"
+fails = "bench"
 
 [[fault]]
 name = "loaded_clock_leaf"

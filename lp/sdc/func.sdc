@@ -1,0 +1,5 @@
+# Functional mode of release 1.2
+
+set lp_sdc_dir [file dirname [file normalize [info script]]]
+source [file join $lp_sdc_dir .. .. eco sdc func.sdc]
+source [file join $lp_sdc_dir scan_outputs.tcl]
