@@ -46,3 +46,10 @@ release-2.0,final,14.2,0.0,12.0,0,0,10403.9,54,74647
 release-1.0-3,final,61.4,0.0,12.0,0,0,10333.6,54,73152
 release-1.1-3,final,61.4,0.0,11.9,,0,10426.1,54,74047
 grade-gates-1,gate-level simulation at 1.000 ns (passed),,,,,,,,
+lp-trial,clock tree,45.4,0.0,15.0,,,10322.2,54,74224
+lp-1-run1,clock tree,64.5,0.0,11.6,,,10510.3,55,76460
+lp-1-run2,global route (stopped: 1 edge over after repair),,,,1,,,,
+lp-1-run3,final,50.2,0.0,12.7,0,,10528.3,55,76395
+lp-trial-routed,final (routed past 7 edges over for its power table),47.2,0.0,12.6,7,,10367.5,,74736
+lp-signoff-1,final,58.8,0.0,8.8,0,0,10528.3,55,76395
+grade-metal-trial,metal-only change on the grade's layout (passed),,,,,,,,

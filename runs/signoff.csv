@@ -47,3 +47,19 @@ bhujia_lzp_eco,setup_slack_ns,0.061381
 bhujia_lzp_eco,synth_cells,65642
 bhujia_lzp_eco,timed_endpoints,87753
 bhujia_lzp_eco,wire_length_um,770977
+bhujia_lzp_lp,bench_cycles,134409
+bhujia_lzp_lp,bench_cycles_per_byte,3.28
+bhujia_lzp_lp,bench_frames4k_cycles_per_byte,3.1
+bhujia_lzp_lp,cell_area_um2,10528.3
+bhujia_lzp_lp,core_area_um2,47415
+bhujia_lzp_lp,die_area_um2,48389.2
+bhujia_lzp_lp,excepted_endpoints,1479
+bhujia_lzp_lp,exceptions,36
+bhujia_lzp_lp,hold_slack_ns,0.008777
+bhujia_lzp_lp,max_delays_ns,51.176
+bhujia_lzp_lp,period_ns,1.176
+bhujia_lzp_lp,power_mw,55.9603
+bhujia_lzp_lp,setup_slack_ns,0.058757
+bhujia_lzp_lp,synth_cells,65717
+bhujia_lzp_lp,timed_endpoints,83673
+bhujia_lzp_lp,wire_length_um,676437
