@@ -447,3 +447,168 @@ The rows after them are faults that the grade's own runs found in the flow.
      - ``make grade-gate-checks`` on the final layout: BIST done read
        21.68 us after the start (25.48 us at 1.176 ns), scan shift, capture
        and four-state check passed.
+
+Release 1.2
+-----------
+
+The plan for release 1.2, the power recovery of release 1.1 by clock gating,
+was reviewed before it was handed over, and each finding below was fixed in
+the plan (P-1 to P-6). The rows after them cover each class of clock gate in
+the RTL, and then the faults that release 1.2's own runs found in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - P-1
+     - serious
+     - A standard-cell target of 15.0 mW does not imply the locked 60.0 mW,
+       since with the macros unchanged at 45.2 mW it gives 60.2 mW.
+     - The standard-cell target is 14.5 mW, counting the gates and their
+       enable logic. Macro gating stays an extra, reported apart as an
+       estimate.
+     - Sign-off's ``power_mw`` and ``make lp-cell-power`` on the same run.
+   * - P-2
+     - serious
+     - A gate enable that misses one load term of a stall counter costs a
+       cycle a segment, and the bench still reads 3.28 cycles per byte and
+       right outputs.
+     - A lockstep run of release 1.1's and 1.2's RTL compares every output
+       port on every edge of every case.
+     - ``make lockstep`` in the CI test. The planted fault
+       ``gate_misses_load_term`` (the input count state without its
+       end-count term) fails it on four of eight cases (edges, malformed,
+       repeats, stalls), while the bench's workload still passes with
+       134,409 cycles.
+   * - P-3
+     - minor
+     - A power estimate that takes clock activity from the clock's definition
+       charges every gated register at the full rate.
+     - The trial takes its activity from a gate-level run of the workload,
+       and sign-off's power check runs on the first gated layout.
+     - ``runs/lp-trial.rst``; sign-off's power check on the first gated
+       layout (``runs/lp-1.rst``).
+   * - P-4
+     - minor
+     - A gate's clock pin (2.14 fF) outweighs what it saves on a small group
+       with a high load rate.
+     - A group is gated only where the trial shows a saving, normally 16
+       registers or more.
+     - The trial's table of groups (``runs/lp-trial.rst``).
+   * - P-5
+     - minor
+     - A gate sees the clock a buffer or two early and has its own setup, so
+       its enable has 80 to 150 ps less time than a register input.
+     - Enables come from registers or shallow logic, and a window entry is
+       gated on an early condition, never on the compare result.
+     - Sign-off's slack in every mode and corner, clock-gating checks
+       included.
+   * - P-6
+     - minor
+     - A load rate taken from bit toggles is about half the rate at which a
+       group loads.
+     - Each group's rate is counted from its load condition.
+     - ``tests/power/load_rates.py`` on the workload, for the trial's
+       groups and for every gate of release 1.2.
+   * - LP-1
+     - class
+     - Pipeline stages (the parser's candidate stages, its settle and head
+       registers, the repeat path's stages and results, the traceback's hold,
+       walk, read and match registers) load on a move that is built from the
+       traceback's handshakes and the block-start wait, ten or more levels
+       across three units, too late for an enable.
+     - Each stage's gate takes an early copy of its move built from
+       registers alone (``go_early``, ``settle_early``, ``job_early``,
+       ``probe_early``) or the stage's own valid. The exact move stays as
+       the data condition inside the gated block.
+     - ``make lockstep`` on every case; sign-off's clock-gating checks.
+   * - LP-2
+     - class
+     - A window entry that is gated on its replace result puts the window's
+       compare, the slowest path of the design, on a gate enable.
+     - An entry's gate opens when the window shifts early, when a lane
+       reaches the entry, or for the head entry when the literal arrives.
+       The replace select stays a multiplexer inside.
+     - ``make lockstep``; the window's own assertions in the bench;
+       sign-off's clock-gating checks.
+   * - LP-3
+     - class
+     - Register files (the history ring's words, the probe banks, the
+       candidate skid rows, the frame-end rows, the traceback's queue and
+       output rows, the repeat bases) load one row at a time.
+     - One gate a row, opened by the write strobe and the row's select.
+     - ``make lockstep``; ``tests/power/load_rates.py`` on every gate.
+   * - LP-4
+     - class
+     - Tables that change once a block (the code prices, the code and literal
+       totals, the total logarithms, the price builder's job state, the
+       lanes' length prices) have a synchronous reset, so a gate closed
+       during reset would leave them unknown.
+     - Their gates open on a write or on the reset. The lanes' length
+       prices load in the cycle after their default select or a length
+       price was written, the only cycles in which their input changes.
+     - ``make xcheck`` and ``make lp-xcheck`` (no unknown control output
+       in either reset order); ``make lockstep``.
+   * - LP-5
+     - class
+     - The SRAM wrappers' test bypass registers load only in scan test.
+     - Their gates open on ``test_mode``, so they are closed in functional
+       and BIST modes.
+     - ``make lp-capture-sim`` (capture through the bypass);
+       ``make lp-bist-sim``.
+   * - LP-6
+     - class
+     - The APB counters load every cycle in release 1.1, though their inputs
+       are zero in most cycles.
+     - One gate for the counters, opened while any counter input is
+       nonzero.
+     - ``make lockstep`` reads every counter halfway and at the end of
+       each case.
+   * - DR-36
+     - moderate
+     - With the grade's strip setting (``bp0`` 1.728 um lower), release
+       1.2's first layout overflowed the passage south of ``bp0`` by one
+       track after repair (5 edges at the first route), with 278 OA332
+       cells packed west of the strip's southern end.
+     - Release 1.2 stands the strip 1.152 um lower, which leaves passages of
+       about 2.3 um at both ends (``STRIP_DROP``). The grade keeps 1.728 um.
+     - ``runs/lp-1.rst``: no overflow at the first route or after the repair.
+   * - DR-37
+     - moderate
+     - The metal-only trial found an identification bit by its net's name,
+       which a new layout's synthesis renames, so it could not run on the
+       grade. A stage that failed was also followed by a summary grep that
+       passed, so the recipe went on to the next stage.
+     - The retie stage takes the net from the bit's tie cell where the name
+       is gone and lists the nets it moves, the layer comparison takes that
+       list and the count of moved bits, and a failed stage stops its
+       recipe.
+     - ``make grade-metal-trial``: 2 of 2 nets rewired, every other cell
+       and wire kept. The comparison failed with a count of 3 and with one
+       of the two nets left out of the list.
+   * - DR-38
+     - minor
+     - Two scan chains of release 1.2 end on SRAM test bypass registers,
+       whose gates are closed outside scan test, so their outputs had an
+       output delay in functional and BIST modes with no budget that
+       sign-off could match.
+     - Release 1.2's sign-off configuration gives the scan outputs the
+       budget of the constraints outside shift (4.0 ns) in those modes.
+     - Sign-off's ``sdc`` check in release 1.2's record run.
+   * - DR-39
+     - moderate
+     - Three mutants of release 1.2's gates survived the bench, since they
+       change only when a register is clocked: a gate's scan enable
+       inverted, the repeat path's early job strobe widened, and the reset
+       term of a gate's enable inverted.
+     - The gate checks in simulation that a closed gate passes no edge
+       outside scan shift, each unit that every gate of its reset registers
+       is open during reset, and the parser that its early job strobe covers
+       the job and leads it only while the trace holds the parser.
+     - The bench failed on each of the three with the check's message, and
+       passed on release 1.2's RTL in all twelve runs.

@@ -380,12 +380,62 @@ routed netlist at 1.000 ns, with BIST_STATUS scanned every 0.8 us, done was
 read 21.7 us after the start.
 
 Its identification cells are the same 15 pairs as in release 1.1, with
-every version bit tied to ``u_low``. The grade's sign-off does not run the
-metal-only trial of release 1.1 (``make eco-metal-trial``) on its layout.
+every version bit tied to ``u_low``. The grade's sign-off runs the metal-only
+trial on its layout (``make grade-metal-trial``), which moves two bits to
+their other tie cell and keeps every other cell and wire.
 Its spare cells are of release 1.1's kinds and are placed by the flow with
 the logic, each spare flop on the ``clk`` leaf that the tree built for it;
 the table is in the spare description of the grade
 (``doc/generated/2.0/spares.rst``).
+
+Release 1.2, clock gating
+-------------------------
+
+Release 1.2 is the same part as release 1.1 with the same function, cycle
+for cycle, in a new layout whose registers are clock-gated, so that it
+spends less power on the same work. Everything above holds for it, except
+what this section gives. Its pins and outline are release 1.1's, so it drops
+into the same tile and takes the same bumps (``make lp-signoff`` compares its
+abstract with release 1.0's). Its views are committed in ``views/1.2/``, and
+its chain, BIST, pin and spare descriptions in ``doc/generated/1.2/``.
+``make lp-views`` builds every view, the layout, netlist, SPEF and SDC
+included, into ``build/lp/views/``.
+
+=========================  ===================================  ===================================
+item                       release 1.1                          release 1.2
+=========================  ===================================  ===================================
+``clk``                    850 MHz (1.176 ns)                   unchanged
+IDCODE                     ``0x14C5A001``: part ``0x4C5A``,     ``0x24C5A001``: part ``0x4C5A``,
+                           version 1                            version 2
+APB ID register            ``0x4C5A0101``                       ``0x4C5A0102``
+outline, pins, supplies    release 1.0's                        unchanged: every pin where release
+                                                                1.0's abstract has it
+power on the workload      66.4 mW                              55.96 mW
+standard-cell power        not measured                         10.73 mW
+static drop                1.55%                                1.46%
+spare cells                740 in 37 groups                     720 in 36 groups
+=========================  ===================================  ===================================
+
+The version field tells the two apart. Both run the same software, since
+every register, bit and cycle of the interface is the same. Time release 1.2
+with the models in ``views/1.2/``, since its internal paths and clock
+insertion are its own:
+
+=========  ======================  ======================  ======================
+clock      slow                    typical                 fast
+=========  ======================  ======================  ======================
+``clk``    259.1 (245.3 to 274.4)  199.8 (189.3 to 212.8)  169.0 (159.4 to 181.4)
+``pclk``   103.0 (95.0 to 105.3)   78.4 (73.0 to 80.7)     65.7 (60.7 to 68.2)
+``tck``    74.6 (73.8 to 75.6)     56.6 (55.5 to 57.6)     47.2 (44.6 to 48.3)
+=========  ======================  ======================  ======================
+
+The figures are from ``make lp-check-clocks`` on release 1.2's sign-off
+layout. In scan test every clock gate passes the clock while ``scan_en`` is
+high, so every register shifts, and in capture the gates follow their
+functional enables. The SRAM wrappers' test bypass registers are clocked in
+scan test only, so ``scan_out[8]`` and ``scan_out[10]``, whose chains end on
+such registers, do not toggle in functional or BIST mode. Memory BIST runs
+as in release 1.1.
 
 Estimates
 ---------

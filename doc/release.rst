@@ -1,12 +1,22 @@
 Bhujia-LZP releases
 ===================
 
-Releases 1.1 and 2.0 are the current hand-offs of Bhujia-LZP to chip
-integration. Release 1.1 runs ``clk`` at 850 MHz. It is release 1.0's routed
-block with a functional ECO, so the placement, the clock tree and the routing
-of 1.0 are kept, and only the changed logic, the spare cells and their wires
-are new. Release 2.0 is the 1 GHz grade of release 1.1, a part of its own
-with a new layout in release 1.0's outline and pins.
+Releases 1.1, 1.2 and 2.0 are the hand-offs of Bhujia-LZP that chip
+integration can take, all in release 1.0's outline and with every pin where
+release 1.0 has it. Release 1.1 runs ``clk`` at 850 MHz. It is release 1.0's
+routed block with a functional ECO, so the placement, the clock tree and the
+routing of 1.0 are kept, and only the changed logic, the spare cells and
+their wires are new. Release 1.2 is the same part as 1.1 with the same
+function cycle for cycle, in a new layout from RTL whose registers are
+clock-gated, so that it spends less power on the same work. Release 2.0 is
+the 1 GHz grade of release 1.1, a part of its own with a new layout.
+
+Release 1.2 is built and recorded but not yet signed off. Its record run
+(``make lp-signoff SIGNOFF_ARGS=--record`` on commit ``6b19ac0``,
+``runs/lp-signoff-1.rst``) passed 26 checks, every timing, power and layout
+check among them, and failed the mutant draw, the RTL check, the scan
+outputs' budget outside shift and three planted faults. The README's open
+items give what remains for each.
 
 Release 2.0 is commit ``3d788d0``. Its release run (``runs/release-2.0.rst``)
 is ``make grade-release SIGNOFF_ARGS=--release`` on a clean checkout of that
@@ -25,6 +35,149 @@ check passed on both layouts. A first release run, on commit ``c86bc6c``,
 missed one figure of the record (1471 excepted endpoints recorded before the
 last constraint fix, 1483 measured); the record was renewed on that run's
 layout before the second.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with its registers clock-gated: the same function
+cycle for cycle, the same part number, pins, outline, macros and test
+architecture, at 850 MHz. It is a new layout from RTL, built beside releases
+1.0, 1.1 and 2.0 from the same checkout, and the chip takes it in release
+1.1's tile without change.
+
+What changed
+~~~~~~~~~~~~
+
+The RTL puts 8,624 of the core's 10,468 registers behind 100 clock gates,
+each an integrated clock gate (``lzp_clock_gate``) for a group of registers
+that share a load condition. Each gate's enable comes from registers or
+shallow logic, every gate passes the clock while ``scan_en`` is high, and
+the gates of registers with a synchronous reset are open while it is
+asserted. The classes of gate and the tests that cover them are in the
+design review (Bhujia-LZP design review, Release 1.2). The enable rates
+below are counted on the workload by ``make lp-rates``:
+
+=====================================  =====  =========  ==================
+class                                  gates  registers  enable rate
+=====================================  =====  =========  ==================
+window entries, one an entry           32     1,632      0.273 to 0.550
+parser stages and tables               12     1,715      0.002 to 0.274
+repeat path stages                     5      601        0.271 to 0.642
+input unit rows and stages             22     2,069      0 to 0.398
+price builder tables and state         8      961        0 to 0.182
+traceback stages and rows              8      460        0.015 to 0.273
+APB counters                           1      160        0.067
+SRAM wrappers' test bypass registers   12     1,026      0 (test mode only)
+=====================================  =====  =========  ==================
+
+Registers that load in every cycle (the prep stage, the lanes, the
+lookahead, the ports and the output registers) and groups under 16
+registers stay on the free tree. The macros' clocks are not gated, since
+the fakeram views charge a disabled cycle like an enabled one and no saving
+could be shown. The identification reads version 2, IDCODE ``0x24C5A001``
+and ID register ``0x4C5A0102``, and nothing else of the interface changed.
+The lockstep run (``make lockstep``) drives release 1.1's and 1.2's RTL
+with the same inputs on every case and finds every output port equal on
+every cycle, apart from the version bits of the two identification reads.
+
+The power on the workload by part, in mW, from sign-off's power check of each
+layout at the typical corner (``make lp-cell-power`` sorts its instances):
+
+=================================  ==============  =============  ======
+part                               trial, ungated  release 1.2    change
+=================================  ==============  =============  ======
+macros, their Liberty views        31.43           31.43          0.00
+macros, fixed workload figures     13.80           13.80          0.00
+registers                          10.47           3.45           -7.02
+clock gates                        0.00            0.08           +0.08
+clock tree                         5.10            2.77           -2.33
+other logic                        4.73            4.43           -0.30
+standard cells                     20.30           10.73          -9.57
+total                              65.53           55.96          -9.57
+=================================  ==============  =============  ======
+
+The trial is release 1.1's RTL with version 2 in release 1.2's flow, routed
+for this table only (``runs/lp-trial.rst``). Release 1.1's own release run
+read 66.4 mW. The limits are 60.0 mW in all and 14.5 mW of standard cells.
+
+The layout takes release 2.0's scripts: release 1.0's pins, the
+identification tie cells kept for the spare stage, the spares (720 cells in
+36 groups) placed after global placement with their flops on free ``clk``
+leaves, a clock buffer for each macro clock pin, and the passages at the
+ends of the back-pointer strips thinned for global placement. The western
+strip stands 1.152 um lower than in release 1.0, which leaves passages of
+about 2.3 um above and below it (``runs/lp-1.rst``).
+
+How it is built
+~~~~~~~~~~~~~~~
+
+Release 1.2's changes to the sources are patches applied after the ECO's to
+a copy in ``build/lp/src``: ``lp/version.patch`` (version 2),
+``lp/tests.patch`` (the bench's expected identification) and
+``lp/rtl.patch`` (the clock gates and their checks). The release's targets
+build the layout in ``build/lp`` with release 1.1's constraints, which
+``lp/sdc/`` takes with the scan outputs' delays outside shift counted from
+the mean clock arrival, and the settings of ``lp/lp.mk``, by the same rules as the
+grade (``scripts/patched.mk``). Its sign-off configuration is
+``signoff/bhujia_lzp_lp.toml``, named ``bhujia_lzp_lp``, with the locked
+limits of release 1.2.
+
+=========================  =====================================================
+command                    what it does
+=========================  =====================================================
+``make lp-gds``            release 1.2's layout to its final GDS and DEF
+``make lp-views``          its abstract, functional and test-mode timing models
+``make lp-handoff``        copies them into ``views/1.2/``
+``make lp-signoff``        its sign-off and every own check on its layout, the
+                           lockstep run, the standard-cell power and the
+                           metal-only trial included
+``make lp-release``        a clean rebuild of release 1.2, then ``lp-signoff``
+``make lockstep``          release 1.1's and 1.2's RTL side by side on every case
+``make lp-cell-power``     the standard-cell power from the sign-off's power check
+``make lp-rates``          the enable rate of each gate on the workload
+``make ungated-cts``       the trial: release 1.1's RTL with version 2 through
+                           the clock tree, in ``build/lp-ungated``
+``make trial-power``,      the trial's power by register group, and its groups'
+``make trial-rates``       load rates
+``make lp-NAME``           any other target of the release on release 1.2's build
+=========================  =====================================================
+
+Its chain, BIST, pin and spare descriptions are in ``doc/generated/1.2/``,
+written from its own layout and patched sources, and its gate-level checks
+and planted faults read those.
+
+How to build each release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =====================================  ==========================================
+release    build and views                        sign-off
+=========  =====================================  ==========================================
+1.0        ``make gds views``                     ``make signoff-1x`` (with 1.1)
+1.1        ``make eco-gds eco-views`` (after      ``make eco-signoff``
+           ``make gds``)
+1.2        ``make lp-gds lp-views``               ``make lp-signoff``, or ``make
+                                                  lp-release`` from a clean build
+2.0        ``make grade-gds grade-views``         ``make grade-signoff``, or ``make
+                                                  grade-release`` from a clean build
+=========  =====================================  ==========================================
+
+``make signoff`` runs ``signoff-1x``, ``grade-release`` and ``lp-release``
+one after another, each from a clean build folder.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The saving is counted with the fakeram views, whose clock power is charged
+  on every edge, so the macros' share is unchanged and a real memory's
+  internal gating would save more.
+* The bypass gates close in functional and BIST modes, so the test bypass
+  registers and the two chains that end on them are clocked only in scan
+  test.
+* The gates' enables are timed as clock-gating checks by sign-off. The
+  flow's own repair in shift mode reached every gated register in this
+  layout, which was checked once on the tree's database and is not checked
+  by a script.
+* Release 1.2 has no release run yet (see the README's open items).
 
 Release 2.0
 -----------
@@ -74,7 +227,7 @@ command                    what it does
 ``make grade-handoff``     copies them into ``views/2.0/``
 ``make grade-signoff``     its sign-off and every own check on its layout
 ``make grade-release``     a clean rebuild of the grade, then ``grade-signoff``
-``make signoff``           releases 1.0 and 1.1 (``signoff-1x``), then the grade
+``make signoff``           releases 1.0 and 1.1 (``signoff-1x``), the grade, then 1.2
 ``make grade-NAME``        any other target of the release on the grade's build
 =========================  =====================================================
 
@@ -209,8 +362,8 @@ Known limitations
 * The spare flops add load to the ``clk`` leaves that they hang on, and the
   router rerouted those leaves. Hold at the fast corner fell by up to a few
   picoseconds on the flops of those leaves.
-* Seven mutants survive the bench, each for a reason given in the README,
-  and the other weaknesses listed there stand.
+* Seven mutants survive the bench, each for a reason given under Known
+  weaknesses, and the other weaknesses listed there stand.
 
 Release 1.0
 -----------
@@ -224,3 +377,123 @@ before the ECO. Its interface differs from 1.1's in the ID register
 (``0x4C5A0100``), the IDCODE (``0x04C5A001``), the handshake faults that
 1.1 fixes, and the reset order that it required (``rst_n`` held low until
 ``presetn`` had been low across two rising edges of ``pclk``).
+
+Known weaknesses
+----------------
+
+Seven mutants survive the bench. Each was traced through the RTL, with
+temporary probes on a copy of it counting the cases where a count is given,
+and none was found to change anything that the specification lets a test
+observe:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no test catches it
+   * - ``lzp_lanes.sv:65``, one bit of the length-24 match price stuck
+     - that price is used only for an arc issued three positions behind the head as the head moves on, which the scoreboard never allows (0 times in 12 runs)
+   * - ``lzp_trace.sv:223``, ``hold_valid`` stuck at 1 in ``hold_go``
+     - it rewrites the last back-pointer with the same data at the same address
+   * - ``lzp_input.sv:595``, zeroing of bytes past the frame end
+     - the repeat compare masks every byte at or beyond its limit, which never exceeds the bytes available
+   * - ``lzp_sram_64x64.sv:58``, bypass read address captured outside test mode
+     - the bypass is used only in test mode, where every read reloads it first
+   * - ``lzp_parse.sv:571``, literal price read in the first block
+     - the first block uses the default price, and the read is refreshed before a later block uses it
+   * - ``lzp_input.sv:438``, jump landing on a block end not seen
+     - the head applies the same count test at the same position, so only timing changes
+   * - ``lzp_sram_256x32.sv:42``, literal histogram enabled in test mode
+     - test-mode reads return the bypass, and every core reset clears the histogram
+
+
+Other weaknesses, not mended:
+
+* Production test. The capture simulation runs without delays, so its clk
+  step checks logic, not timing. Its fault site on the ``apb_prdata``
+  multiplexer is seen in 82 of 128 random patterns on the layout of release
+  1.1 (22 of 128 on 1.0), so another seed or chain order could miss it.
+* Timing models. At ``rst_n`` the models read 149 to 217 ps more slack than
+  flat timing, because they fold the reset synchronizer's clock insertion
+  into a setup arc, so a reset budget must not be taken from them.
+  Constraints that name the block's own cells, such as the bound from
+  ``trst_n`` and the ECO's bounds on the handshake's resets, cannot be applied
+  at a top. The bist mode has no model of its own, since its constraints
+  equal the functional ones.
+* Handshake test. With ``clk`` running, a STATUS bit 0 that reads low one
+  ``pclk`` cycle early after ``rst_n`` cannot be seen in the parse output,
+  because the core applies CTRL three ``clk`` cycles later, before a frame can
+  start. The bench catches that fault only by reading STATUS while ``clk`` is
+  stopped (``handshake_status_phases``).
+* Spare flops. They hang on the nearest ``clk`` leaves of the kept tree, whose
+  nets were rerouted. Hold at the slow corner fell from +32.3 to +28.6 ps.
+* Abstract. It blocks M8 and M9 over the whole die and gives the supplies as
+  the M9 straps, so the chip reaches them only from bumps above the block.
+* Extraction. The three SPEF files come from one set of extraction rules,
+  so the corners differ only in their cell libraries.
+* Global route. The route clears with little room: the first route leaves 3
+  edges one track over, and only the routes after the repair leave none. A
+  change to the netlist or floorplan gives a new placement and may bring a
+  few edges back. A region adjustment meant to give the cell-free channels
+  their full capacity left 111 edges over after the repair, and is not used.
+* Identification cells. The ECO's spare stage only warns when it finds
+  other than the 15 identification tie cells that the design has, so a
+  synthesis that folded one into a constant would leave that bit without a
+  partner for a metal-only change, with no failing check (the bench still
+  reads the right codes). The release run found 15 and placed 15 partners;
+  the metal-only trial re-ties two of them.
+* Repair. After the tree, the hold repair's last row once read +15.0 ps where
+  the estimate after legalizing read -30.9 ps, so a second hold round runs
+  whenever the estimate still misses.
+* Resets. The shortest assertions in the interface description are four-state
+  figures. The one for ``trst_n`` cannot be shown in simulation, since the TAP
+  sees a falling edge at time zero.
+* Grade spares. The flow places the grade's 720 spares with the logic; the
+  farthest logic cell is 82.1 um from a group (release 1.1: 48.5 um), though
+  95% lie within 28.4 um.
+* Grade closure runs. Closure runs 4 to 11 ran with the mode checks' trial
+  switch, which turns a failing mode check into a note. The sign-off build of
+  the grade ran without it and was byte-identical to run 11.
+* Grade pins. Keeping release 1.0's pins puts the APB logic back west of the
+  western back-pointer strip, so the grade's placement is spread further than
+  release 1.0's (density addon 0.30 in place of 0.20) to clear the route there.
+* Grade views. The headers of the grade's generated views name ``make views``,
+  the release target that ``make grade-views`` runs on the grade's build.
+* Tie outputs. In the grade's layout the repair leaves 40 tie-cell outputs
+  that drive more pins than it allows, among them the dont_touch
+  identification ties (the version bit 0 tie drives three pins). Every
+  electrical check passes on them. Release 1.0's flow does not warn of it.
+* Code. The five single-port SRAM wrappers repeat one body with other
+  widths, the Python runners in ``tests/`` and the DEF readers in ``scripts/``
+  repeat small subprocess and parsing shapes, and ``lzp_apb`` takes separate
+  crossing resets that now equal its own resets.
+
+
+Release 1.2 adds these:
+
+* Gate mutants. The sign-off's mutant check removes the RTL's checks and
+  cannot model the clock gate cell, so a mutant that changes only when a
+  gated register is clocked is neither seen nor proved equivalent. Two such
+  mutants survive its draw (a gate's SE pin inverted, and ``prep_long``
+  stuck at 0 in the early job strobe), and two more among the control
+  mutants (the reset term of the repeat results' and the traceback walk's
+  enables inverted). The gate checks in the RTL fail the bench on each in
+  the simulator, and the planted faults ``gate_scan_enable_inverted``,
+  ``early_job_strobe_widened`` and ``gate_closed_in_reset`` keep them in
+  the sign-off. The row stands in ``signoff/pending``.
+* Enable width. The gate checks catch a closed gate that passes an edge, a
+  gate closed during reset, and a widened early job strobe. A widened
+  enable elsewhere costs only power, which no check sees below the sign-off's
+  power check.
+* Lockstep. ``make lockstep`` compares the RTL of both releases on every
+  case with one seed, one clock period and one reset at the start. It does
+  not drive scan, test mode, BIST, stopped clocks or resets during a run,
+  and it leaves the version bits of the two identification reads out of the
+  compare.
+* Test bypass. The SRAM wrappers' bypass registers are clocked only in scan
+  test, so ``scan_out[8]`` and ``scan_out[10]`` are constant in functional
+  and BIST modes.
+* Trial. The trial's power table takes placement parasitics and a
+  simulation without cell delays, so glitch power is left out. Sign-off's
+  power check on the routed trial agreed within 0.3 mW in every part.
