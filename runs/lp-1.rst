@@ -87,6 +87,18 @@ tie cells and routed the two nets:
 The same comparison failed when it was told to expect three rewired nets,
 and when one of the two nets was left out of its list.
 
+The grade's standard-cell power
+-------------------------------
+
+Sign-off's power check alone on the grade's release layout
+(``signoff run signoff/bhujia_lzp_1g.toml --only power``) gave 76.39 mW, as
+in its release run, and ``scripts/cell_power.py`` sorted it into macros
+(36.68 mW from Liberty, 16.28 mW fixed), registers 12.36 mW, two clock gates
+0.00 mW, clock tree 5.55 mW and other logic 5.52 mW: 23.43 mW of standard
+cells. The script failed it against 14.5 mW, as it failed the ungated trial
+of release 1.2 (20.30 mW), which stands for a release 1.2 with every gate
+held open.
+
 What was not done
 -----------------
 

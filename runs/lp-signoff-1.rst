@@ -81,8 +81,9 @@ What failed
   output delays, which counted from the clock's source, were 0.26 ns easier
   than the budget that counts from the mean arrival. ``lp/sdc/`` now sets
   the scan outputs' delays outside shift from the mean arrival, as shift
-  does. The layout built with it was byte-identical (DEF and netlist), and
-  ``--only sdc,constrained,exceptions`` on it LP_SDC_CHECK.
+  does. The layout built with it was byte-identical (DEF, netlist and
+  views). A run of ``--only sdc,constrained,exceptions`` on it had not ended
+  when this record was written, so sign-off has not yet judged the fix.
 * ``faults``: 5 of 8 caught. ``reset_order`` and ``gate_misses_load_term``
   ran on a copy in which the patched sources were made again, since files
   under ``tests/`` had been added after the build, so the fault was gone

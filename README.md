@@ -47,13 +47,13 @@ routed layouts of each release are in `runs/`.
 Each column comes from its release's own sign-off run on its final layout,
 and from the project's own checks on the same layout:
 
-* 1.1: the release run `runs/release-1.1.rst`, and the clock and spare
-  figures of the ECO's run record `runs/eco-1.rst`.
-* 1.2: the record run `runs/lp-signoff-1.rst`. The same-outputs row is
-  `make lockstep`, and the standard-cell power is `make lp-cell-power` on
-  that run.
-* 2.0: the record run `runs/grade-signoff-1.rst` and the release run
-  `runs/release-2.0.rst`. Its standard-cell power is `make lp-cell-power`'s
+* 1.1: the release run at commit `a311ee8` (`runs/release-1.1.rst`), and
+  the clock and spare figures of the ECO's run record `runs/eco-1.rst`.
+* 1.2: the record run at commit `6b19ac0` (`runs/lp-signoff-1.rst`). The
+  same-outputs row is `make lockstep`, and the standard-cell power is `make
+  lp-cell-power` on that run.
+* 2.0: the record run `runs/grade-signoff-1.rst` and the release run at
+  commit `3d788d0` (`runs/release-2.0.rst`). Its standard-cell power is `make lp-cell-power`'s
   script on a power check of its release layout, and its metal-only change
   `make grade-metal-trial` (`runs/lp-1.rst`). Its spare distance is the
   grade's run record's figure; `eco/spare_table.py`, which counts logic
@@ -121,8 +121,11 @@ ImageMagick's `convert`.
 | `make signoff` | a clean rebuild and sign-off of every release: `make signoff-1x` (1.0 and 1.1), then `make grade-release` (2.0) and `make lp-release` (1.2) |
 | `make lp-NAME`, `make grade-NAME` | any other target of the release on the patched build, such as `make lp-check-views` |
 
-`make signoff` takes about seven and a half hours on 8 cores: about four for
-`signoff-1x`, two for `grade-release` and one and a half for `lp-release`. The three
+`make signoff` takes about eight hours on 8 cores, by the parts' last runs:
+4 hours 2 minutes for `signoff-1x` and 1 hour 59 minutes for
+`grade-release` (`runs/release-2.0.rst`), and about 2 hours for
+`lp-release`, whose layout takes 12 minutes and whose record run took 1 hour
+21 minutes before three planted faults were added (`runs/lp-signoff-1.rst`). The three
 parts share no build folder, so a release run may be split across clean
 checkouts of the same commit, one part each (`make signoff-1x`, `make
 grade-release`, `make lp-release`, each with `SIGNOFF_ARGS=--release`), and
