@@ -82,8 +82,10 @@ What failed
   than the budget that counts from the mean arrival. ``lp/sdc/`` now sets
   the scan outputs' delays outside shift from the mean arrival, as shift
   does. The layout built with it was byte-identical (DEF, netlist and
-  views). A run of ``--only sdc,constrained,exceptions`` on it had not ended
-  when this record was written, so sign-off has not yet judged the fix.
+  views), and ``signoff run signoff/bhujia_lzp_lp.toml --only
+  sdc,constrained,exceptions`` on it (02:28 to 03:37 UTC, 4 threads) passed
+  sdc 40 of 40, constrained 33 of 33 and exceptions 3 of 3 (SIGNOFF PARTIAL,
+  since the other checks were left out).
 * ``faults``: 5 of 8 caught. ``reset_order`` and ``gate_misses_load_term``
   ran on a copy in which the patched sources were made again, since files
   under ``tests/`` had been added after the build, so the fault was gone
@@ -101,6 +103,7 @@ removed and written again. Run again on the same layout, all three passed: the m
 What was not done
 -----------------
 
-No whole sign-off ran after these fixes, and release 1.2 has no release run.
+No whole sign-off ran after these fixes, so the mended planted faults were
+not run again, and release 1.2 has no release run.
 The record's rows may need renewing once the RTL check's fix gives a new
 layout.

@@ -53,3 +53,4 @@ lp-1-run3,final,50.2,0.0,12.7,0,,10528.3,55,76395
 lp-trial-routed,final (routed past 7 edges over for its power table),47.2,0.0,12.6,7,,10367.5,,74736
 lp-signoff-1,final,58.8,0.0,8.8,0,0,10528.3,55,76395
 grade-metal-trial,metal-only change on the grade's layout (passed),,,,,,,,
+lp-sdc-check,partial sign-off of sdc constrained and exceptions (passed),,,,,,,,

@@ -81,10 +81,11 @@ Open items:
   when a gated register is clocked, which the mutant check can neither see
   nor prove. They stand as a `tool:` row in `signoff/pending`, with planted
   faults that fail the bench on each through the RTL's gate checks.
-* The scan outputs' budget outside shift, and three planted faults that ran
-  on sources made again in the run's copy or failed on the clock check:
-  mended since (`lp/sdc/`, `scripts/check_clocks.tcl`), but not yet run in a
-  whole sign-off.
+* The scan outputs' budget outside shift is mended (`lp/sdc/`, sdc 40 of 40
+  in a partial sign-off run on the same layout), and so are three planted
+  faults that ran on sources made again in the run's copy or failed on the
+  clock check (`scripts/check_clocks.tcl`); neither has run in a whole
+  sign-off yet.
 * No release run of release 1.2, and none of all four layouts at one commit
   (`make signoff SIGNOFF_ARGS=--release`).
 * Every figure that involves the SRAMs rests on the fakeram views, which have
