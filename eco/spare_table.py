@@ -32,11 +32,16 @@ def statements(stream, section):
     raise ValueError(f"no END {section}")
 
 
+LOGIC_SKIP = re.compile(r"^(FILLER|TAPCELL|DECAP|TIEHI|TIELO|fakeram|fakeregfile)")
+
+
 def read_spares(path):
-    """Spare cells with master and origin in um, the clock net of each spare flop."""
+    """Spare cells with master and origin in um, the clock net of each spare flop, and the origins in um of the
+    logic cells, spares, fill, taps, ties and macros left out."""
     units = None
     cells = {}
     clocks = {}
+    origins = []
     with open(path) as stream:
         for line in stream:
             words = line.split()
@@ -49,16 +54,23 @@ def read_spares(path):
             words = statement.split()
             if len(words) < 3 or words[0] != "-":
                 raise ValueError(f"component statement not read: {statement[:80]}")
-            if not words[1].startswith("spare_"):
+            spare = words[1].startswith("spare_")
+            if not spare and LOGIC_SKIP.match(words[2]):
                 continue
-            if not SPARE.match(words[1]):
+            if spare and not SPARE.match(words[1]):
                 raise ValueError(f"spare {words[1]} does not follow spare_<unit>_<index>_<kind>")
             placed = PLACED.search(statement)
             if placed is None:
-                raise ValueError(f"spare {words[1]} is not placed")
-            cells[words[1]] = (words[2], int(placed.group(2)) / units, int(placed.group(3)) / units)
+                raise ValueError(f"{'spare' if spare else 'cell'} {words[1]} is not placed")
+            origin = (int(placed.group(2)) / units, int(placed.group(3)) / units)
+            if spare:
+                cells[words[1]] = (words[2], *origin)
+            else:
+                origins.append(origin)
         if not cells:
             raise ValueError(f"{path}: no spare cells")
+        if not origins:
+            raise ValueError(f"{path}: no logic cells")
         flops = {name for name, cell in cells.items() if cell[0].startswith("DFF")}
         for statement in statements(stream, "NETS"):
             words = statement.split()
@@ -71,33 +83,7 @@ def read_spares(path):
     missing = sorted(flops - set(clocks))
     if missing:
         raise ValueError(f"spare flops with an open clock pin: {', '.join(missing[:5])}")
-    return cells, clocks
-
-
-LOGIC_SKIP = re.compile(r"^(FILLER|TAPCELL|DECAP|TIEHI|TIELO|fakeram|fakeregfile)")
-
-
-def logic_origins(path):
-    """Placed origins in um of the logic cells, spares, fill, taps, ties and macros left out."""
-    units = None
-    origins = []
-    with open(path) as stream:
-        for line in stream:
-            words = line.split()
-            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                units = int(words[3])
-                break
-        for statement in statements(stream, "COMPONENTS"):
-            words = statement.split()
-            if words[1].startswith("spare_") or LOGIC_SKIP.match(words[2]):
-                continue
-            placed = PLACED.search(statement)
-            if placed is None:
-                raise ValueError(f"cell {words[1]} is not placed")
-            origins.append((int(placed.group(2)) / units, int(placed.group(3)) / units))
-    if not origins:
-        raise ValueError(f"{path}: no logic cells")
-    return origins
+    return cells, clocks, origins
 
 
 def distances(origins, rows):
@@ -144,17 +130,13 @@ def main():
         return 2
     source, output = sys.argv[1:]
     try:
-        cells, clocks = read_spares(source)
+        cells, clocks, origins = read_spares(source)
         rows, kind_rows, kinds = groups(cells, clocks)
     except (OSError, ValueError) as error:
         print(f"ERROR {error}")
         return 1
     print(f"Reading {source}: {len(cells)} spare cells in {len(rows)} groups, {len(clocks)} spare flops")
-    try:
-        spread = distances(logic_origins(source), rows)
-    except (OSError, ValueError) as error:
-        print(f"ERROR {error}")
-        return 1
+    spread = distances(origins, rows)
     print(f"Logic cells: {len(spread)}, {len(cells) / (len(spread) + len(cells)):.2%} spare; nearest group "
           f"farthest {spread[-1]:.1f} um, median {spread[len(spread) // 2]:.1f} um, "
           f"95% within {spread[int(0.95 * (len(spread) - 1))]:.1f} um")
