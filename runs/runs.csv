@@ -54,3 +54,6 @@ lp-trial-routed,final (routed past 7 edges over for its power table),47.2,0.0,12
 lp-signoff-1,final,58.8,0.0,8.8,0,0,10528.3,55,76395
 grade-metal-trial,metal-only change on the grade's layout (passed),,,,,,,,
 lp-sdc-check,partial sign-off of sdc constrained and exceptions (passed),,,,,,,,
+lp-signoff-dev,whole sign-off of run 3 (stopped during its planted faults: mutants 24 of 30 and sdc failed),50.2,0.0,12.7,0,0,10528.3,55,76395
+grade-rebuild-1,final (the grade rebuilt from a clean clone: DEF and netlists byte-identical),,,,0,,,,
+grade-power-1,sign-off power check alone on the grade's release layout (76.39 mW; 23.43 mW of standard cells),,,,,,,,
