@@ -173,8 +173,11 @@ low.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-``0001``.
+The TAP controller, its 4-bit instruction register, which captures ``0001``,
+and the BYPASS and IDCODE registers follow IEEE 1149.1. The block has no
+boundary-scan register, so it has no SAMPLE/PRELOAD or EXTEST instruction.
+Its ports are tested through the boundary scan chain from ``scan_bnd_in`` to
+``scan_bnd_out`` instead (Bhujia-LZP specification, Test).
 
 ===========  =========  =====  ==================================================
 instruction  code       bits   data register
@@ -182,8 +185,10 @@ instruction  code       bits   data register
 IDCODE       0001       32     ``0x14C5A001`` (reset instruction)
 BIST_CTRL    1000       13     bit 0 start, bits 12:1 macro enables
 BIST_STATUS  1001       14     bit 0 done, bit 1 any fail, bits 13:2 fail per macro
-BYPASS       1111       1      every other code too
+BYPASS       1111       1      captures 0
 ===========  =========  =====  ==================================================
+
+Every code that the table does not name selects BYPASS.
 
 IDCODE holds the version in bits 31:28 (1 in release 1.1), the part number
 ``0x4C5A`` in bits 27:12, the manufacturer field in bits 11:1 and a 1 in
