@@ -85,8 +85,9 @@ bits       field                         meaning
 127:116    length of slot 3
 =========  ============================  ====================================
 
-A slot with offset 0, an offset larger than ``q``, or a length of 1 or 2 is
-emptied and counted in ``BAD_SLOTS`` when its position settles. The two
+A slot of length 0 is empty, whatever its offset, and is never counted. Any
+other slot with offset 0, an offset larger than ``q``, or a length of 1 or 2
+is emptied and counted in ``BAD_SLOTS`` when its position settles. The two
 inputs are independent. The parser never waits for a candidate beat ahead of
 its byte, and accepts beats of either input ahead of the other within its
 buffers (252 candidate beats, and the byte lookahead).
