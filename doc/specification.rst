@@ -126,10 +126,11 @@ Arrival update
 
 Each arc into ``t`` carries ``(cost, key)``, where
 ``key = 8 * (32 - l) + kind`` for ``l <= 32``. ``kind`` is 0 to 2 for repeat
-codes 1 to 3, 3 to 6 for candidate slots 0 to 3 and 7 for the literal. An arc
-replaces the arrival at ``t`` when its ``(cost, key)`` is lower, compared as
-one number with the cost above the key. The arrival at ``t`` is therefore the
-minimum over all arcs into it, in any order. Equal pairs give equal arrivals.
+codes 1 to 3, 3 to 6 for candidate slots 0 to 3, also where their offset
+value is a repeat code, and 7 for the literal. An arc replaces the arrival at
+``t`` when its ``(cost, key)`` is lower, compared as one number with the cost
+above the key. The arrival at ``t`` is therefore the minimum over all arcs
+into it, in any order. Equal pairs give equal arrivals.
 
 Segments, blocks and frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,14 +167,15 @@ For an alphabet of ``A`` symbols whose counts in the previous block are
 ``c_s`` (saturated at 65535) and ``T`` is the sum of those saturated counts:
 ``price(s) = LG(T + A) - LG(c_s + 1)``.
 
-===================  ====  =============================================
+===================  ====  ========================================================
 table                A     counts
-===================  ====  =============================================
+===================  ====  ========================================================
 literal ``LP``       256   every byte of the block, skipped ones too
-literal-length code  36    code of the literal length sent with each match
+literal-length code  36    code of the literal-length field (bits 12:0) of each
+                           sequence with a match
 match-length code    53    ``ML`` code of every sequence with a match
 offset code          32    offset code of every sequence with a match
-===================  ====  =============================================
+===================  ====  ========================================================
 
 Codes follow RFC 8878 (section 3.1.1.3.2.1): the literal-length and
 match-length code tables with their extra bits, and offset code
