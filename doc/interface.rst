@@ -146,6 +146,8 @@ address    name         kind  reset       contents
 0x024      CYCLES       RO    0           core cycles with the parser busy
 =========  ===========  ====  ==========  ==================================================
 
+Bits that the table does not list read 0.
+
 The ID version is 1 in release 1.1. It was 0 in release 1.0, whose ID read
 ``0x4C5A0100``.
 
@@ -155,13 +157,15 @@ counts the metal revisions of each part on its own, so software tells the
 grade from release 1.x by the block code, never by the version.
 
 Counter registers return the last snapshot. They count on ``clk``, wrap at
-2^32 and are cleared by ``rst_n``. A write to CTRL with ``apb_pstrb[0]`` low
-leaves it unchanged. A write of 0 or above 32 to CTRL, a CTRL write that sets
-a bit in a strobed byte above byte 0, a write to a read-only register, an
-access to an address that is not a multiple of 4, and any access to another
-address answer with ``apb_pslverr`` and change nothing. Such a read returns
-0. A counter read while a snapshot is pending answers with ``apb_pslverr``,
-because the snapshot may be changing.
+2^32 and are cleared by ``rst_n``. The counters are copied at one ``clk``
+edge between the SNAPSHOT write's access phase and the fall of STATUS bit 2.
+A write to CTRL with ``apb_pstrb[0]`` low leaves it unchanged. A write of 0
+or above 32 to CTRL, a CTRL write that sets a bit in a strobed byte above
+byte 0, a write to a read-only register, an access to an address that is
+not a multiple of 4, and any access to another address answer with
+``apb_pslverr`` and change nothing. Such a read returns 0. A read of
+SNAPSHOT returns 0 without error. A counter read while a snapshot is pending
+answers with ``apb_pslverr``, because the snapshot may be changing.
 
 A new ``BLOCK_SEGMENTS`` reaches the core by a handshake and is applied only
 while the parser is idle, so a frame is parsed with one value throughout.
