@@ -142,6 +142,10 @@ Bring-up
 After any later reset, wait again until STATUS bit 0 is low before you send
 a frame that depends on CTRL.
 
+CTRL is applied only while the parser is idle. The parser is not idle while
+frames follow each other, so after a later CTRL write pause the frames until
+STATUS bit 0 reads low.
+
 In functional operation hold ``test_mode``, ``test_intest`` and ``scan_en``
 low.
 

@@ -169,11 +169,13 @@ answers with ``apb_pslverr``, because the snapshot may be changing.
 
 A new ``BLOCK_SEGMENTS`` reaches the core by a handshake and is applied only
 while the parser is idle, so a frame is parsed with one value throughout.
-STATUS bit 0 is high from a CTRL write, or from an assertion of ``rst_n``
-or ``presetn``, until the core has applied the current value of CTRL. Once
-the bit reads low, the core uses that value, whichever reset was pulsed and
-at whatever time. Send no frame that must use a new value before the bit is
-low.
+STATUS bit 0 is high from a CTRL write that loads CTRL (``apb_pstrb[0]``
+high and no error), or from an assertion of ``rst_n`` or ``presetn``, until
+the core has applied the current value of CTRL. Once the bit reads low, the
+core uses that value, whichever reset was pulsed and at whatever time. Send
+no frame that must use a new value before the bit is low. The parser is not
+idle while frames follow each other, so after a CTRL write pause the frames
+until STATUS bit 0 reads low.
 
 TAP
 ---
