@@ -255,7 +255,8 @@ handshake and is held until the APB side has been reset on ``pclk``.
      - ``apb_pready`` falls at once. APB registers return to their reset
        values, and STATUS bit 0 is high until the core has applied CTRL's
        reset value, which it does once it is idle. A frame in progress keeps
-       its configuration.
+       its configuration. STATUS bit 1 may read 0, busy, for up to four
+       ``pclk`` cycles after the release, also with the parser idle.
    * - ``trst_n``
      - The TAP returns to Test-Logic-Reset with IDCODE selected. A running
        BIST completes. The core and APB are unaffected.
