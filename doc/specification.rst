@@ -265,6 +265,36 @@ At a block end the head waits until every byte before it has been counted
 into the literal histogram, and, unless the block ends the frame, until the
 builder has loaded the new prices.
 
+Throughput
+~~~~~~~~~~
+
+A settled position takes at least three cycles, and a frame of literals
+takes 3.0 cycles per byte. The testbench measures two runs from the first byte taken
+to the last sequence sent, with both inputs offering a beat every cycle and
+``m_seq_tready`` held high:
+
+=====================  ========================================================  ===============
+run                    bytes, candidates and block size                          cycles per byte
+=====================  ========================================================  ===============
+sustained workload     one 40,960-byte frame of generated text (words, numbers,  3.28
+                       repeated records, byte runs and a few random bytes) with
+                       the candidates of a hash-chain match finder of depth 32
+                       and offsets and lengths up to 4,095, at
+                       ``BLOCK_SEGMENTS = 4``
+back-to-back frames    eight 4,096-byte frames of such text, each sent right     3.10
+                       after the one before, at ``BLOCK_SEGMENTS = 32``
+=====================  ========================================================  ===============
+
+A position that a long candidate skips costs about 2.9 cycles in these
+conditions, against three for a settled one. Its byte is still counted into
+the literal histogram, which takes one byte every two cycles. Its candidate
+beat is taken, one a cycle, only after the jump has landed, because until
+then the candidate buffer is full of beats ahead of the head. A lone 8 KiB
+frame with two 4,095-byte jumps sends its last sequence 20,076 cycles after
+its first byte, against 24,610 for 8 KiB of literals, but the candidate
+beats of its second jump are taken after that, and the next frame waits for
+them.
+
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 

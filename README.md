@@ -44,6 +44,15 @@ routed layouts of each release are in `runs/`.
 | DRC, LVS, routing | clean | clean | clean | clean |
 | IDCODE, APB ID | | `0x14C5A001`, `0x4C5A0101` | `0x24C5A001`, `0x4C5A0102` | `0x04C5B001`, `0x4C5A0200` |
 
+The sustained workload is one 40,960-byte frame of generated text (words,
+numbers, repeated records, byte runs and a few random bytes) with the
+candidates of a hash-chain match finder of depth 32 and offsets and lengths
+up to 4,095, at `BLOCK_SEGMENTS` 4, with every input at full rate and the
+output always ready. The back-to-back run is eight 4,096-byte frames of such
+text, each sent right after the one before, at `BLOCK_SEGMENTS` 32. Both are
+counted from the first byte taken to the last sequence sent, in the
+testbench's `workload` and `frames4k` cases (`model/gen_cases.py`).
+
 Each column comes from its release's own sign-off run on its final layout,
 and from the project's own checks on the same layout:
 
