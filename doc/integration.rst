@@ -68,7 +68,7 @@ clock      frequency  pin                                     clocks
 Tap the chip's core clock spine into ``clk`` at the southwest corner, beside
 the match finder's own entry. The three clocks are asynchronous to each other
 in functional operation, and the block handles every crossing between them
-itself.
+itself. Each clock may run slower than rated, in any ratio to the others.
 
 Balance your clock tree with the mean insertion delay below, which runs from
 each clock pin to the clock pins of the block's flops. The earliest and
