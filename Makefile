@@ -467,12 +467,11 @@ gate-checks:
 	done; \
 	if [ -n "$$misses" ]; then echo "gate-checks: FAIL ($$misses )"; false; else echo "gate-checks: PASS"; fi
 
-# Clean rebuild of the whole layout, the whole sign-off and the project's own checks, of release 1.0 and then of
-# its ECO, release 1.1
+# Clean rebuild of release 1.0's layout, its whole sign-off and the project's own checks
 SIGNOFF_OUT = build/signoff/bhujia_lzp
-.PHONY: signoff signoff-1x
-signoff-1x:
-	rm -rf $(BUILD) $(ECO_BUILD)
+.PHONY: signoff signoff-10
+signoff-10:
+	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory gds views
 	@misses=""; \
 	signoff run signoff/bhujia_lzp.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || misses="$$misses signoff"; \
@@ -480,16 +479,16 @@ signoff-1x:
 	  $(MAKE) --no-print-directory $$check || misses="$$misses $$check"; \
 	done; \
 	python3 scripts/check_vt.py $(FINAL_DEF) || misses="$$misses vt"; \
-	$(MAKE) --no-print-directory eco-signoff || misses="$$misses eco-signoff"; \
-	if [ -n "$$misses" ]; then echo "signoff-1x: FAIL ($$misses )"; false; else echo "signoff-1x: all passed"; fi
+	if [ -n "$$misses" ]; then echo "signoff-10: FAIL ($$misses )"; false; else echo "signoff-10: all passed"; fi
 
-# The same for releases 1.0 and 1.1, then for the 1 GHz grade, release 2.0, and for release 1.2
-# The three parts share no build folder, so each may run alone on its own clean checkout of the same commit.
+# The same for every release: 1.0, then 1.1, the 1 GHz grade (release 2.0) and release 1.2
+# The four parts share no build folder, so each may run alone on its own clean checkout of the same commit.
+RELEASE_PARTS = signoff-10 eco-release grade-release lp-release
 signoff:
 	@misses=""; \
-	$(MAKE) --no-print-directory signoff-1x || misses="$$misses signoff-1x"; \
-	$(MAKE) --no-print-directory grade-release || misses="$$misses grade-release"; \
-	$(MAKE) --no-print-directory lp-release || misses="$$misses lp-release"; \
+	for part in $(RELEASE_PARTS); do \
+	  $(MAKE) --no-print-directory $$part || misses="$$misses $$part"; \
+	done; \
 	if [ -n "$$misses" ]; then echo "signoff: FAIL ($$misses )"; false; else echo "signoff: all passed"; fi
 
 # The README's picture of the final layout, drawn from the DEF so that the outline, the macros with their names,
@@ -513,7 +512,7 @@ place-picture: $(PLACED_DEF)
 	convert $(BUILD)/place/picture.png -colors 16 -define png:compression-level=9 $(PLACE_PICTURE)
 
 include scripts/test_modes.mk
-include eco/eco.mk
 include scripts/patched.mk
+include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk

@@ -1,11 +1,10 @@
-# Bhujia-LZP release 1.1 sign-off: the ECO on the routed layout of release 1.0
+# Bhujia-LZP release 1.1 sign-off: a new layout from the patched RTL
 
 include = ["signoff/bhujia_lzp_eco.limits.toml", "flow/bumps.toml"]
 design = "build/eco/design.json"
 
 [vars]
 build = "build/eco"
-release = "build/flow"
 
 [files]
 synth = "$build/synth/bhujia_lzp.v"
@@ -171,53 +170,11 @@ what = "constant_output"
 names = ["m_seq_tkeep"]
 reason = "every sequence beat carries eight valid bytes, so tkeep is all ones by the interface description"
 
-# The layout of release 1.0 that the ECO starts from
-[frozen]
-start = "$release/final/bhujia_lzp.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_apb_reset_clk_sync.*", "spare_*",
-  "_067172_", "_067180_", "_069745_", "_069765_", "_070655_", "_070656_", "_070657_", "_073582_", "_079664_",
-  "_079665_", "_079666_", "_079667_", "_079969_", "_090315_", "_091311_", "_091312_", "_091315_", "_091316_",
-  "_091317_", "_091318_", "_091319_", "_091320_", "_091321_", "_091322_", "_091323_", "_091324_", "_091325_",
-  "_099417_", "_100037_", "_100038_", "_100039_", "_100040_", "_100041_", "_100042_", "_100043_", "_100044_",
-  "_100045_", "_100046_", "_100047_", "_100048_", "_100049_", "_100050_", "_100051_", "_100052_", "_100053_",
-  "_100054_", "_100055_", "_100056_", "_102020_", "_102021_", "_102022_", "_102023_", "_102024_", "_102025_",
-  "_102026_", "_102027_", "_102028_", "_105355_", "rebuffer3892", "rebuffer3893", "rebuffer3894", "rebuffer3895",
-  "rebuffer3896", "rebuffer3897", "rebuffer3898", "rebuffer3899", "rebuffer9290"
-]
-reason = "the ECO adds the APB reset synchronizer on clk and the spare flops, each clocked from the nearest clk leaf of the kept tree, and removes the gates of the replaced cones that no longer drive anything (the sweep of eco/patch.tcl prints each one)"
-
-# Targets of the ECO on the frozen figures
-# No released cell may move or change its size. The sweep removes only the 67 gates of the replaced cones. The patch
-# adds about 200 cells, the spares 1% of the placed cells and the identification partners 15. Rerouting stays within
-# 1% of the nets: those of the patch, the spares' ties and the clock leaves they hang on, and the neighbours that the
-# router moves.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 67
-
-[[goal]]
-figure = "cells_added"
-max = 1000
-
-[[goal]]
-figure = "nets_rerouted"
-max = 759
-
-# Planted faults for the project's own checks, on the ECO's layout
+# Planted faults for the project's own checks, on release 1.1's layout and descriptions
 [[fault]]
 name = "scan_chain_order"
-build = "python3 tests/faults/swap_scan_inputs.py build/eco/results/asap7/bhujia_lzp/base/6_final.v doc/generated/chains.txt"
-command = "make scan-sim BUILD=build/eco GATE_WORK=build/eco/gls TEST_DIR=build/eco/src/tests"
+build = "python3 tests/faults/swap_scan_inputs.py build/eco/results/asap7/bhujia_lzp/base/6_final.v doc/generated/1.1/chains.txt"
+command = "make eco-scan-sim"
 says = "bits wrong"
 needs = ["build/eco/results/asap7/bhujia_lzp/base/6_final.v"]
 release = true
@@ -225,7 +182,7 @@ release = true
 [[fault]]
 name = "capture_bypass_broken"
 build = "python3 tests/scan_shift/gate_netlist.py break-bypass build/eco/results/asap7/bhujia_lzp/base/6_final.v u_input.u_hist0.u_macro"
-command = "make capture-sim BUILD=build/eco GATE_WORK=build/eco/gls TEST_DIR=build/eco/src/tests"
+command = "make eco-capture-sim"
 says = "unload depends on the macro contents"
 needs = ["build/eco/results/asap7/bhujia_lzp/base/6_final.v"]
 release = true
