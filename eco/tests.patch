@@ -385,7 +385,7 @@ diff --git a/tests/capture/run.py b/tests/capture/run.py
 index 61aeb6d..09de465 100755
 --- a/tests/capture/run.py
 +++ b/tests/capture/run.py
-@@ -326,8 +326,10 @@ def main():
+@@ -406,8 +406,10 @@ def main():
          say(f"{direction} boundary flops: {', '.join(groups)}, {len(flops)} in all")
  
      # Find the non-scan state and the fault sites

@@ -6,6 +6,8 @@ module capture_tb;
 
   localparam int MAX_WORDS = 1 << 17;
   localparam int MAX_CAPTURES = 1024;
+  localparam realtime PERIOD = 1.176;
+  localparam realtime PCLK_DELAY = 10.0;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -45,6 +47,8 @@ module capture_tb;
   string input_file;
   string response_file;
   string state_file;
+  event launching;
+  event captured;
 
   bhujia_lzp dut (
     .clk, .pclk, .tck(1'b0), .trst_n(1'b0), .rst_n, .presetn,
@@ -77,22 +81,33 @@ module capture_tb;
     end
   endtask
 
-  // Pulse clk alone at speed, then pclk alone, with the functional inputs of this capture
-  task automatic capture(input int index, input bit record);
-    {s_byte_tdata, s_byte_tkeep, s_byte_tlast, s_byte_tvalid, s_cand_data, s_cand_valid, m_seq_tready,
-     apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, apb_pstrb} = input_words[index];
-    #2 scan_en = 1'b0;
-    #3;
-    if (record) begin
-      $fwrite(state, "%0d", index - preamble);
+  // Pulse clk, recording the state before the edge and the clock gates after it
+  task automatic pulse(input bit record);
+    if (record)
       hooks.record_state(state);
-    end
     clk = 1'b1;
     #0.001;
     if (record)
       hooks.record_gates(state);
-    #0.587 clk = 1'b0;
-    #3;
+    #(PERIOD / 2 - 0.001) clk = 1'b0;
+  endtask
+
+  // Launch and capture on clk one period apart, then pulse pclk alone, with the functional inputs of this capture
+  task automatic capture(input int index, input bit record);
+    {s_byte_tdata, s_byte_tkeep, s_byte_tlast, s_byte_tvalid, s_cand_data, s_cand_valid, m_seq_tready,
+     apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, apb_pstrb} = input_words[index];
+    #2 scan_en = 1'b0;
+    if (record)
+      $fwrite(state, "%0d", index - preamble);
+
+    // Tell the hooks 1 ps ahead of the launch edge and after the capture pulse
+    #2.999 -> launching;
+    #0.001 pulse(record);
+    #(PERIOD / 2) pulse(record);
+    -> captured;
+
+    // Give pclk its edge 10 ns after the capture edge, the bound on the clk to pclk paths
+    #(PCLK_DELAY - PERIOD / 2);
     if (record) begin
       hooks.record_sites(state);
       $fwrite(state, "\n");
