@@ -34,10 +34,11 @@ def describe(chains, source):
         "Lockup latches (DLLx1) are transparent while the clock of the flop",
         "before them is low.",
         "",
-        "In capture each flop takes the pulse of its own clock, the clk flops the",
-        "clk pulse and then the pclk flops the pclk pulse (Bhujia-LZP",
-        "specification, Test). The capture column counts the flops of each chain",
-        "by the pulse they take, and the order below gives each flop's clock.",
+        "In capture each flop takes the pulses of its own clock. The clk flops",
+        "take the launch and the capture pulse on clk, and the pclk flops then take",
+        "the pclk pulse (Bhujia-LZP specification, Test). The capture column counts",
+        "the flops of each chain by the clock they capture on, and the order below",
+        "gives each flop's clock.",
         "",
     ]
 
