@@ -221,8 +221,8 @@ Second review
        configuration registers, the ``pclk`` side of the crossings or, in
        external test, the APB input boundary flops. In internal test the APB
        input flops took the bus, not constants.
-     - Each pattern gives one capture pulse on ``clk`` and then one on
-       ``pclk`` with ``clk`` held, in internal and external test. Every input
+     - Each pattern gives the launch and capture pulses on ``clk`` and then
+       one pulse on ``pclk`` with ``clk`` held, in internal and external test. Every input
        boundary flop, the APB ones too, captures 1 in internal test. Capture
        mode times the ``pclk`` paths and both crossings.
      - Capture simulation on the routed netlist (``make capture-sim``): no

@@ -186,18 +186,26 @@ Then, for each pattern:
 1. Shift with ``scan_en`` high, ``clk`` and ``pclk`` driven from one tester
    edge at 100 MHz. The lockup latches between the two clocks are timed on
    that waveform.
-2. Set ``scan_en`` low.
-3. Give one capture pulse on ``clk`` at 850 MHz, with ``pclk`` held.
-4. Give one capture pulse on ``pclk``, with ``clk`` held, at least 10 ns
-   later.
-5. Set ``scan_en`` high and unload, which can overlap the next load.
+2. Set ``scan_en`` low at least 3 ns before the next step.
+3. Give two pulses on ``clk`` one core period apart (1.176 ns from rising
+   edge to rising edge), each high for half a period, with ``pclk`` held.
+   The first pulse launches and the second captures.
+4. Give one pulse on ``pclk``, with ``clk`` held, rising at least 10 ns after
+   the second ``clk`` edge.
+5. Set ``scan_en`` high after ``pclk`` has fallen, wait at least 5 ns, and
+   unload, which can overlap the next load.
 
-The ``clk`` flops take the ``clk`` pulse and the ``pclk`` flops the
+The two ``clk`` pulses must reach the ``clk`` pin with the insertion, duty
+cycle and jitter of the functional clock, because capture mode times every
+path between ``clk`` flops at the core period with the functional clock's
+uncertainty (35 ps for setup).
+
+The ``clk`` flops take both ``clk`` pulses and the ``pclk`` flops the
 ``pclk`` pulse, so the ``pclk`` capture sees the ``clk`` flops after the
-``clk`` capture. In internal test every input boundary flop (stream and APB
-inputs) captures 1. In external test the input boundary flops capture the
+second ``clk`` pulse. In internal test every input boundary flop (stream and
+APB inputs) captures 1. In external test the input boundary flops capture the
 ports and the stream output boundary flops capture 1. Hold the functional
-inputs at known values during capture.
+inputs at known values from the last shift edge to the ``pclk`` pulse.
 
 External test is timed in the extest mode (``flow/sdc/extest.sdc``), which
 is capture with ``test_intest`` low. ``make extest-paths`` checks the setup
@@ -342,7 +350,7 @@ What differs for the chip
 item                       release 1.1                          release 2.0
 =========================  ===================================  ===================================
 ``clk`` in func and bist   850 MHz (1.176 ns)                   1 GHz (1.000 ns)
-``clk`` capture pulse      at 850 MHz                           at 1 GHz
+``clk`` launch to capture  1.176 ns (850 MHz)                   1.000 ns (1 GHz)
 IDCODE                     ``0x14C5A001``: part ``0x4C5A``,     ``0x04C5B001``: part ``0x4C5B``,
                            version 1                            version 0
 APB ID register            ``0x4C5A0101``                       ``0x4C5A0200``
@@ -436,7 +444,9 @@ clock      slow                    typical                 fast
 The figures are from ``make lp-check-clocks`` on release 1.2's sign-off
 layout. In scan test every clock gate passes the clock while ``scan_en`` is
 high, so every register shifts, and in capture the gates follow their
-functional enables. The SRAM wrappers' test bypass registers are clocked in
+functional enables. At the capture edge a gate follows the enable that the
+launch edge left, and the paths into the gates' enables are timed at the core
+period as clock-gating checks. The SRAM wrappers' test bypass registers are clocked in
 scan test only, so ``scan_out[8]`` and ``scan_out[10]``, whose chains end on
 such registers, do not toggle in functional or BIST mode. Memory BIST runs
 as in release 1.1.

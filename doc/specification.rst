@@ -433,30 +433,73 @@ synchronizers are released, so that no synchronizer samples an unknown scan
 flop. A shorter reset left the configuration handshake's synchronizers
 unknown, and with them 15 APB flops.
 
-A pattern is shifted in with ``scan_en`` high and ``clk`` and ``pclk`` from
-one tester edge. With ``scan_en`` low, one capture pulse is given on ``clk``
-at 850 MHz with ``pclk`` held, then one capture pulse on ``pclk`` with
-``clk`` held, at least 10 ns later. The pattern is shifted out with the next
-one. The functional inputs hold known values throughout.
+A pattern is shifted in at 100 MHz with ``scan_en`` high and ``clk`` and
+``pclk`` from one tester edge. It is then captured at speed by launch on
+capture. ``scan_en`` falls, and ``clk`` gives two pulses one core period
+apart. At the first pulse (launch) the ``clk`` flops take their functional
+inputs, and at the second (capture) they take what those changes reach one
+period later, so every path between ``clk`` flops is tested at the rated
+period. One pulse on ``pclk`` follows with ``clk`` held. ``scan_en`` then
+rises, and the pattern is shifted out with the next one. The functional
+inputs hold known values throughout.
 
-=================  ===========  ====================================================
-flops              pulse        what they capture
-=================  ===========  ====================================================
-``clk`` flops      ``clk``      the logic from the loaded flops of both clocks, the
-                                bypass of every SRAM and the constant TAP outputs
-``pclk`` flops     ``pclk``     the logic from the ``clk`` flops after their capture
-                                and from the loaded ``pclk`` flops
-synchronizers      their own    what their stages held before, the first stage from a
-                                scan flop, a port or a constant
-TAP flops          none         nothing, held in Test-Logic-Reset by ``trst_n``
-=================  ===========  ====================================================
+The times below count from the rising edge of the last shift cycle.
 
-Every captured value is known because each source is a loaded flop, a port
-held at a known value, a constant of the test mode, or a synchronizer that was
-reset in the set-up and has sampled only such sources since. The ``clk`` to
-``pclk`` crossings are timed in capture mode to one ``pclk`` period and the
-``pclk`` to ``clk`` crossings to one ``clk`` period, so both steps meet the
-pulse spacing above.
+=========================  ===========  ==============================================
+step                       time         rule
+=========================  ===========  ==============================================
+``scan_en`` falls          7 ns         at least 3 ns before the launch edge
+launch edge on ``clk``     10 ns        high for half a core period
+capture edge on ``clk``    11.176 ns    one core period (1.176 ns) after the launch edge
+edge on ``pclk``           21.176 ns    at least 10 ns after the capture edge
+``scan_en`` rises          28.176 ns    after ``pclk`` has fallen
+first unload edge          33.176 ns    at least 5 ns after ``scan_en`` rises
+=========================  ===========  ==============================================
+
+=================  ==============  ===================================================
+flops              pulses          what they capture
+=================  ==============  ===================================================
+``clk`` flops      launch,         at the launch edge, the logic from the loaded flops
+                   capture         of both clocks, the bypass of every SRAM and the
+                                   constant TAP outputs. At the capture edge, the same
+                                   logic after the launch.
+``pclk`` flops     ``pclk``        the logic from the ``clk`` flops after the capture
+                                   edge and from the loaded ``pclk`` flops
+synchronizers      their own       one stage further at each edge of their clock, the
+                                   first stage from a scan flop, a port or a constant
+TAP flops          none            nothing, held in Test-Logic-Reset by ``trst_n``
+=================  ==============  ===================================================
+
+Every value taken at the launch edge is known because each source is a loaded
+flop, a port held at a known value, a constant of the test mode, or a
+synchronizer that was reset in the set-up and has sampled only such sources
+since. The launch edge changes only scan flops, synchronizer stages and the
+latches of the clock gates, each to a value of those sources, so the sources
+of the capture edge are known in the same way, and so are those of the
+``pclk`` edge after it. The rest of the block stays known too:
+
+* The SRAM macros are disabled while ``test_mode`` is high, and at both edges
+  each wrapper returns its bypass, which is held in scan flops. The macro
+  contents therefore reach no flop.
+* Each clock gate latches its enable while ``clk`` is low. The enables are
+  made from scan flops and synchronizers, so a gated flop either takes an edge
+  or keeps its value, and which it does is known. At the capture edge a gate
+  follows the enable that the launch edge left.
+* A lockup latch follows the ``clk`` flop before it while ``clk`` is low, and
+  feeds only a scan input, which is not selected while ``scan_en`` is low.
+* The TAP is held in Test-Logic-Reset by ``trst_n`` and ``tck`` is held low,
+  so its outputs into the core are constant.
+
+Capture mode times every path between ``clk`` flops at the core period with
+``scan_en`` low, which is the path from the launch edge to the capture edge.
+The ``clk`` to ``pclk`` crossings are bounded to one ``pclk`` period (10 ns),
+which the ``pclk`` edge keeps after the capture edge, and the ``pclk`` to
+``clk`` crossings to one ``clk`` period. Nothing else is launched at speed:
+the ``pclk`` flops change only at shift edges and at the ``pclk`` edge, the
+tester holds the functional and scan inputs, and ``tck`` and the resets are
+held. ``scan_en`` is a constant in every mode and is not timed, so the
+protocol leaves it 3 ns before the launch edge and 5 ns before the first
+unload edge.
 
 Floorplan
 ---------
