@@ -254,7 +254,8 @@ fail bit.
    850 MHz and release ``trst_n``. Reset the core with ``rst_n`` and send no
    frame, so that the parser is idle.
 2. Bring the TAP to Run-Test/Idle, load BIST_CTRL and scan in ``0x1FFF``
-   (start, with all twelve macros enabled). The test starts at Update-DR.
+   (start, with all twelve macros enabled). The test starts at the falling
+   edge of ``tck`` in Update-DR.
 3. Load BIST_STATUS and scan it until bit 0 is high.
 4. Read the result. Bit 1 is high when any macro failed, and bit ``k + 2``
    when the macro of enable bit ``k`` failed.
@@ -269,7 +270,10 @@ BIST_STATUS scanned every 0.8 us, done was read 25.5 us after the start.
 
 BIST_STATUS reads zero from a start until that run is done, and its fail bits
 hold until the next start. The engine takes a start only while the parser is
-idle. A start that it does not take leaves BIST_STATUS at zero.
+idle, that is, with no frame taken whose last sequence has not been sent. A
+start that it does not take leaves BIST_STATUS at zero. A ``trst_n`` after
+the start does not stop the test, and BIST_STATUS reads its result once it
+is done.
 
 Metal-only changes
 ------------------

@@ -146,7 +146,10 @@ address    name         kind  reset       contents
 0x024      CYCLES       RO    0           core cycles with the parser busy
 =========  ===========  ====  ==========  ==================================================
 
-Bits that the table does not list read 0.
+Bits that the table does not list read 0. The parser is busy from a frame's
+first byte until its last sequence has been sent, and idle otherwise. STATUS
+bit 1, CYCLES, the application of CTRL and the start of memory BIST all use
+this one definition.
 
 The ID version is 1 in release 1.1. It was 0 in release 1.0, whose ID read
 ``0x4C5A0100``.
@@ -157,7 +160,9 @@ counts the metal revisions of each part on its own, so software tells the
 grade from release 1.x by the block code, never by the version.
 
 Counter registers return the last snapshot. They count on ``clk``, wrap at
-2^32 and are cleared by ``rst_n``. The counters are copied at one ``clk``
+2^32 and are cleared by ``rst_n``. A reset of the core alone leaves the
+counter registers at the last snapshot and no snapshot pending, so take a
+new snapshot to read the cleared counters. The counters are copied at one ``clk``
 edge between the SNAPSHOT write's access phase and the fall of STATUS bit 2.
 A write to CTRL with ``apb_pstrb[0]`` low leaves it unchanged. A write of 0
 or above 32 to CTRL, a CTRL write that sets a bit in a strobed byte above
@@ -203,7 +208,9 @@ bit 0. Release 2.0 has the part number ``0x4C5B`` and version 0, so its
 IDCODE reads ``0x04C5B001``. The manufacturer field is zero as delivered, for the chip to set to
 its JEDEC code (Bhujia-LZP integration guide, Identification). Update-DR of
 BIST_CTRL with bit 0 set starts the March C- test of the enabled macros.
-Run it only while the parser is idle, and reset the core afterwards. The
+The instruction register and BIST_CTRL are updated on the falling edge of
+``tck`` in Update-IR and Update-DR. The engine takes a start only while the
+parser is idle, and you must reset the core afterwards. The
 macro bits are, from bit 0: the four history banks, the two candidate banks,
 the repeat-state file, the literal histogram, the code histogram, the literal
 price table and the two back-pointer macros.
@@ -235,8 +242,11 @@ Resets
 Each reset is asserted asynchronously. ``rst_n`` and ``presetn`` are
 released on their own clocks through two-flop synchronizers, and ``trst_n``
 resets the TAP directly. ``presetn`` also reaches ``clk`` through a second
-two-flop synchronizer, which resets the ``clk`` end of the configuration
-handshake and is held until the APB side has been reset on ``pclk``.
+two-flop synchronizer and two more ``clk`` flops, which reset the ``clk``
+ends of the CTRL and snapshot handshakes at a ``clk`` edge and are held
+until the APB side has been reset on ``pclk``. No CTRL value is sent to the
+core until those ends have been reset, so with ``clk`` stopped STATUS bit 0
+stays high after ``presetn`` until ``clk`` runs.
 ``rst_n`` and ``presetn`` may be applied and released in either order.
 
 .. list-table::
@@ -258,8 +268,11 @@ handshake and is held until the APB side has been reset on ``pclk``.
        its configuration. STATUS bit 1 may read 0, busy, for up to four
        ``pclk`` cycles after the release, also with the parser idle.
    * - ``trst_n``
-     - The TAP returns to Test-Logic-Reset with IDCODE selected. A running
-       BIST completes. The core and APB are unaffected.
+     - The TAP returns to Test-Logic-Reset with IDCODE selected. A BIST
+       start that has passed Update-DR runs to its end, and BIST_STATUS
+       reads zero until it is done, since BIST_CTRL and the start are
+       cleared by ``rst_n``, not by ``trst_n``. The core and APB are
+       unaffected.
 
 No port accepts a transfer while the logic behind it is in reset. In the
 first cycle after a reset ends, a port may accept a transfer.
@@ -285,8 +298,8 @@ reset          shortest assertion               logic out of reset
                ``tck``                          rising edge of ``tck``
 =============  ===============================  ====================================================
 
-After ``presetn``, the ``clk`` end of the configuration handshake leaves
-reset at the second rising edge of ``clk`` after the APB side has.
+After ``presetn``, the ``clk`` ends of the CTRL and snapshot handshakes
+leave reset at the fourth rising edge of ``clk`` after the APB side has.
 
 Hold ``tap_tms`` high while ``trst_n`` is released, so that the TAP stays in
 Test-Logic-Reset whatever the release time.

@@ -50,6 +50,12 @@ proc scan_candidate { inst } {
   if { [regexp {^u_tap[./]} [$inst getName]] } {
     return 0
   }
+
+  # Keep the flops that carry the APB reset to the handshakes' clk ends, and their pclk copies, off the chains
+  # too. They clear synchronizers, and the pclk copies are a synchronizer themselves.
+  if { [regexp {^(apb_reset_clk_edge|u_apb[./]crossing_ready_q)} [$inst getName]] } {
+    return 0
+  }
   set clock [$inst findITerm CLK]
   if { [clock_source $clock] == "tck" } {
     return 0

@@ -100,17 +100,17 @@ reason = "scan flops, chains and lockup latches are inserted after placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain, in every mode"
+reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain, in every mode; presetn also clears the clk synchronizer that brings the APB reset to clk, whose output reaches the clk ends of the CTRL and snapshot handshakes only through two flops on clk, so that those ends are cleared and released at clk edges and never under a configuration take or a snapshot copy"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_clk_reset_sync.stage[1]", "u_pclk_reset_sync.stage[1]"]
-reason = "each domain's synchronized reset also clears the other domain's end of the configuration handshake, and there it reaches only the asynchronous set or reset of a two-flop synchronizer: the core's reset sets the pclk copy of the core's request, and the APB reset holds the clk synchronizer of presetn until the APB side has been reset"
+reason = "each domain's synchronized reset reaches another domain only at the asynchronous set or reset of a two-flop synchronizer there: the core's reset sets the pclk copy of the core's request for CTRL and clears the tck synchronizer that resets the BIST control, and the APB reset holds the clk synchronizer of presetn until the APB side has been reset"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n, so that TMS is obeyed from the first tck edge after release; its release is bounded to one tck period in the constraints, and it also clears the BIST start synchronizer on clk"
+reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n, so that TMS is obeyed from the first tck edge after release; it reaches only the TAP controller's own tck flops, not the BIST control or its start and done synchronizers, which the core's reset clears, and its release is bounded to one tck period in the constraints"
 
 # Synchronizers
 [[crossing]]
