@@ -100,28 +100,33 @@ reason = "scan flops, chains and lockup latches are inserted after placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain, in every mode; presetn also clears the clk synchronizer that brings the APB reset to clk, whose output reaches the clk ends of the CTRL and snapshot handshakes only through two flops on clk, so that those ends are cleared and released at clk edges and never under a configuration take or a snapshot copy"
+reason = "each reset is asserted asynchronously and reaches only the asynchronous reset of two-flop synchronizers, which release it on a clock edge, in every mode: rst_n on clk (u_clk_reset_sync), presetn on pclk (u_pclk_reset_sync) and, ANDed with that synchronizer's output, on clk (u_apb_reset_clk_sync). Behind them the logic takes its reset synchronously, and each asynchronous clear that they give reaches only another synchronizer or registers that the same reset clears"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_clk_reset_sync.stage[1]", "u_pclk_reset_sync.stage[1]"]
-reason = "each domain's synchronized reset reaches another domain only at the asynchronous set or reset of a two-flop synchronizer there: the core's reset sets the pclk copy of the core's request for CTRL and clears the tck synchronizer that resets the BIST control, and the APB reset holds the clk synchronizer of presetn until the APB side has been reset"
+reason = "each domain's synchronized reset reaches another domain only at the asynchronous set or reset of a two-flop synchronizer. The core's reset sets the pclk copy of the core's request for CTRL, whose change between pclk edges can alter a CTRL transfer only when transfer_q already holds CTRL's value, and clears u_tck_reset_sync, which resets the TAP's BIST control and done synchronizer on tck while the same reset clears the engine and its start synchronizer on clk; a capture of BIST_CTRL or BIST_STATUS in that tck cycle may read them partly cleared. The APB reset holds u_apb_reset_clk_sync until the APB side has been reset; that synchronizer clears the clk ends of the handshakes only through two flops without asynchronous reset, at a clk edge, and otherwise clears only u_apb.u_crossing_cleared, which feeds a synchronizer alone"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n, so that TMS is obeyed from the first tck edge after release; it reaches only the TAP controller's own tck flops, not the BIST control or its start and done synchronizers, which the core's reset clears, and its release is bounded to one tck period in the constraints"
+reason = "IEEE 1149.1 resets the TAP controller, the instruction register and tdo asynchronously on trst_n, so that TMS is obeyed from the first tck edge after release, and its release is bounded to one tck period in the constraints. It reaches no other register: BIST_CTRL, its update flag, the shift register, the done synchronizer and both ends of the start handshake are reset by the core reset alone. The update flag is one flop set at the rising edge that enters Update-DR, and the shift register is idle whenever it can be set, so a trst_n can neither split a BIST_CTRL update nor drop a start that has reached Update-DR"
 
 # Synchronizers
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.cfg_req", "u_apb.snap_req"]
-reason = "configuration and snapshot request toggles from pclk"
+reason = "configuration and snapshot request toggles from pclk; the configuration request takes three stages, one more than the clear from presetn takes to assert on clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_cfg_seen.stage", "u_apb.u_snap_seen.stage"]
-reason = "acknowledge toggles from clk"
+reason = "acknowledge toggles from clk, whose pclk synchronizers are held clear from presetn until the clk ends have been cleared"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_crossing_cleared.stage"]
+reason = "flag from clk that the clk ends of the handshakes have been cleared since presetn; pclk holds the acknowledge synchronizers clear and sends no CTRL until it reads it high"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -131,7 +136,7 @@ reason = "request for CTRL after a core reset, and the parser's idle level for S
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_start_toggle"]
-reason = "BIST start toggle from tck"
+reason = "BIST start toggle from tck, changed on the falling edge of tck in Update-DR; the core reset clears both ends together and trst_n neither"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -142,7 +147,7 @@ reason = "BIST done from clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.transfer_q"]
-reason = "configuration held on pclk until the request toggle has been taken on clk"
+reason = "configuration written on pclk only in a cycle that sends a request toggle, once the previous one has been acknowledged and the clk end has been cleared since presetn, and read on clk only after that toggle has passed three stages; it has no reset, so presetn never changes it under a take, and a word written as presetn cuts its toggle short is cleared on clk before it can be taken"
 
 [[crossing]]
 scheme = "qualified"
@@ -152,7 +157,7 @@ reason = "counter snapshots are loaded on clk only while a snapshot request is p
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_mask"]
-reason = "BIST mask held on tck until the start toggle has been taken on clk"
+reason = "BIST mask written with the start toggle on the falling edge of tck in Update-DR and held until the next update, through trst_n too, so it is steady until the start has been taken on clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -8,7 +8,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
 set_false_path -hold -from [get_ports presetn]
 
-# trst_n clears the TAP directly and the BIST start synchronizers on clk, so bound it to one period of each and drop its hold check.
+# trst_n clears the TAP directly, so bound it to one tck period and drop its hold check. In release 1.0 it also clears
+# the BIST start synchronizers on clk, bounded to one core period. The later releases reset those with the core and
+# set trst_on_clk to 0.
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] 40000
-set_max_delay -ignore_clock_latency -from [get_ports trst_n] -to [all_registers -clock clk] $core_period
+if { ![info exists trst_on_clk] || $trst_on_clk } {
+  set_max_delay -ignore_clock_latency -from [get_ports trst_n] -to [all_registers -clock clk] $core_period
+}
 set_false_path -hold -from [get_ports trst_n]

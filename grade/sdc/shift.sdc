@@ -1,6 +1,7 @@
 # Scan shift mode of the 1 GHz grade
 
 set core_period 10000
+set trst_on_clk 0
 set scan_shift 1
 set grade_sdc_dir [file dirname [file normalize [info script]]]
 set sdc_dir [file join $grade_sdc_dir .. .. flow sdc]
