@@ -236,7 +236,7 @@ Release 1.1
 
 These faults and gaps were found in release 1.0 after its hand-off, by cases
 run on its RTL, its layout and its documents. Release 1.1 fixes each of them
-as an ECO on the routed layout of 1.0. The bench runs marked as failing on
+in its RTL patch. The bench runs marked as failing on
 1.0 were run on the RTL of 1.0 with the bench of 1.1.
 
 .. list-table::
@@ -612,3 +612,104 @@ the RTL, and then the faults that release 1.2's own runs found in the flow.
        the job and leads it only while the trace holds the parser.
      - The bench failed on each of the three with the check's message, and
        passed on release 1.2's RTL in all twelve runs.
+
+Repairs of releases 1.1, 1.2 and 2.0
+------------------------------------
+
+These faults were found in the RTL of releases 1.1 and 1.2 by cases run on
+it, and release 2.0 has release 1.1's RTL. The repair is in release 1.1's RTL
+patch, on which releases 1.2 and 2.0 build, and each release is laid out
+again from it. Each bench test below failed on the RTL before the repair and
+passes on the repaired RTL of all three releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-40
+     - serious
+     - A segment that ends while the walk before it still sends waits for
+       its walk. The next segment settled its first position in the cycle in
+       which the trace took the waiting segment's end pointer, and that
+       pointer was then written between two walks, onto an address of the
+       waiting segment.
+     - The parse starts a segment from a registered start test that counts
+       an end pointer still in its output register as a waiting segment, and
+       the trace holds a pointer of the segment after a waiting one until
+       that segment's walk starts.
+     - ``segment_wait`` in ``stalls``: the back-pointer assertion fired, and
+       without assertions a beat differed from the model.
+   * - DR-41
+     - serious
+     - A frame that ended by a jump and a ``tkeep = 0`` beat let the
+       prefetch read the next frame's first candidate beats and clean them
+       as positions of the old frame. Position 1 of the next frame used a
+       slot that reaches before the frame, and BAD_SLOTS was one short.
+     - The prefetched next beat is dropped at a frame wrap.
+     - ``malformed``: a beat differed from the model.
+   * - DR-42
+     - serious
+     - With a match finder that sends its two streams in step, a long
+       candidate hung the parser. The candidate backlog counted the dropped
+       beats of skipped positions until the jump landed, so the candidate
+       input stopped, and with it the bytes that the jump waited for.
+     - The backlog counts from the discard point.
+     - ``in_step`` in ``history``: no progress for 20,000 cycles.
+   * - DR-43
+     - serious
+     - STATUS bit 1 read idle, and the BIST engine took a start, while the
+       sequences of a frame still waited for the output. March C- then
+       overwrote the back-pointers that the walk had still to read.
+     - The parser is busy from a frame's first byte until its last sequence
+       has been sent, for STATUS bit 1, CYCLES, the CTRL take and the BIST
+       start alike.
+     - ``bist_walk`` in ``tap_bist``: STATUS read idle with 75 sequences to
+       send.
+   * - DR-44
+     - moderate
+     - A core reset cleared the ``clk`` end of the snapshot handshake but not
+       its ``pclk`` end, so after an odd number of snapshots it made a
+       snapshot pending, and every counter read answered with an error.
+     - The ``clk`` end of the snapshot handshake is reset by ``presetn``
+       alone. A core reset leaves the counter registers at the last
+       snapshot.
+     - ``snapshot_core_reset`` in ``reset_core``: STATUS read ``0x5``.
+   * - DR-45
+     - moderate
+     - BIST_CTRL and the instruction were updated on the rising edge of
+       ``tck`` that leaves Update-DR and Update-IR, and ``trst_n`` cleared the
+       start and its synchronizer on ``clk``. A ``trst_n`` soon after the
+       falling edge in Update-DR lost the start, and BIST_STATUS showed the
+       previous result.
+     - Both are updated on the falling edge of ``tck``, and the BIST control
+       and both ends of its start handshake are reset by the core's reset,
+       not by ``trst_n``.
+     - ``bist_tap_reset`` in ``reset_tap``: BIST_STATUS read ``0001`` after
+       the start.
+   * - DR-46
+     - serious
+     - ``presetn`` cleared the ``clk`` ends of the CTRL and snapshot
+       handshakes asynchronously, and ``trst_n`` the BIST start synchronizer,
+       while their outputs load registers that those resets do not clear
+       (``cfg_block_segments``, the snapshot registers, the BIST engine). A
+       reset inside a flop's aperture could leave them partly loaded.
+     - ``presetn`` reaches those ends through two ``clk`` flops, so they are
+       cleared at a ``clk`` edge, and the ``pclk`` side sends no CTRL until
+       they have been cleared. ``trst_n`` reaches only the TAP controller.
+     - Simulation cannot show it. Sign-off's ``crossings`` check, with
+       waivers whose reasons hold for every hop.
+   * - DR-47
+     - serious
+     - Scan capture gave one ``clk`` pulse after the last shift edge, so
+       launch and capture were 10 ns apart. The capture mode's 1.176 ns
+       checks were never exercised, and transition faults were not screened.
+     - Capture is launch on capture: two ``clk`` pulses one core period
+       apart, then the ``pclk`` pulse (Bhujia-LZP specification, Test).
+     - ``make capture-sim`` on each release's routed netlist: both edges
+       change scan flops, no flop takes an unknown at either edge, and a
+       slow-to-rise site on the code count is seen only at speed.

@@ -258,13 +258,18 @@ stays high after ``presetn`` until ``clk`` runs.
    * - ``rst_n``
      - ``s_byte_tready``, ``s_cand_ready`` and ``m_seq_tvalid`` fall at once.
        Frames in progress and queued sequences are lost. The counters and the
-       core's copy of ``BLOCK_SEGMENTS`` return to their reset values. STATUS
-       bit 0 is high from the assertion, also while ``clk`` is stopped, until
-       the core has applied CTRL again. APB and TAP keep working.
+       core's copy of ``BLOCK_SEGMENTS`` return to their reset values, while
+       the counter registers keep the last snapshot and STATUS bit 2 keeps its
+       value. STATUS bit 0 is high from the assertion, also while ``clk`` is
+       stopped, until the core has applied CTRL again. A BIST start or run is
+       cancelled, and BIST_CTRL and BIST_STATUS return to zero. APB and TAP
+       keep working.
    * - ``presetn``
      - ``apb_pready`` falls at once. APB registers return to their reset
-       values, and STATUS bit 0 is high until the core has applied CTRL's
-       reset value, which it does once it is idle. A frame in progress keeps
+       values, the counter registers read 0 and STATUS bit 2 stays low until
+       the next SNAPSHOT write, and STATUS bit 0 is high until the core has
+       applied CTRL's reset value, which it does once ``clk`` has run and the
+       parser is idle. A frame in progress keeps
        its configuration. STATUS bit 1 may read 0, busy, for up to four
        ``pclk`` cycles after the release, also with the parser idle.
    * - ``trst_n``
