@@ -467,7 +467,8 @@ flops              pulses          what they capture
                                    edge and from the loaded ``pclk`` flops
 synchronizers      their own       one stage further at each edge of their clock, the
                                    first stage from a scan flop, a port or a constant
-TAP flops          none            nothing, held in Test-Logic-Reset by ``trst_n``
+TAP flops          none            nothing, the controller held in Test-Logic-Reset by
+                                   ``trst_n``
 =================  ==============  ===================================================
 
 Every value taken at the launch edge is known because each source is a loaded
@@ -488,7 +489,9 @@ of the capture edge are known in the same way, and so are those of the
 * A lockup latch follows the ``clk`` flop before it while ``clk`` is low, and
   feeds only a scan input, which is not selected while ``scan_en`` is low.
 * The TAP is held in Test-Logic-Reset by ``trst_n`` and ``tck`` is held low,
-  so its outputs into the core are constant.
+  so its outputs into the core are constant. Its data shift register has no
+  reset and may stay unknown, but it feeds only ``tap_tdo`` and, on ``tck``,
+  BIST_CTRL.
 
 Capture mode times every path between ``clk`` flops at the core period with
 ``scan_en`` low, which is the path from the launch edge to the capture edge.
