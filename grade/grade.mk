@@ -13,7 +13,7 @@ GRADE_MAX_UTILIZATION = 56
 
 # Settings of the grade's layout, each a hook or value of its own in place of the release's
 # The pins keep release 1.0's places and the floorplan the identification tie cells. The macro placement stands the
-# western back-pointer strip lower and thins the cells at the mouths of the passages round both strips, for global
+# western back-pointer strip 1.152 um lower, which leaves passages of about 2.3 um at both its ends, and thins the cells at the mouths of the passages round both strips, for global
 # placement only, which also spreads the cells further (PLACE_DENSITY_LB_ADDON). The spares are placed after global
 # placement, each macro clock pin gets a tree buffer of its own, and the repairs keep 20 ps of setup margin for the
 # move from the placement's wire estimate to the global route's.
@@ -21,7 +21,7 @@ GRADE_SETTINGS = MODE_SDC=$(abspath $(GRADE_SDC)) FOOTPRINT_TCL=$(abspath grade/
   PRE_FLOORPLAN_TCL=$(abspath grade/floorplan.tcl) \
   MACRO_PLACEMENT_TCL=$(abspath grade/macros.tcl) POST_GLOBAL_PLACE_TCL=$(abspath grade/global_place.tcl) \
   PRE_DETAIL_PLACE_TCL=$(abspath grade/detail_place_pre.tcl) CTS_MACRO_CLOCK_BUFFER=BUFx8_ASAP7_75t_SL \
-  SETUP_SLACK_MARGIN=20 PLACE_DENSITY_LB_ADDON=0.30
+  SETUP_SLACK_MARGIN=20 PLACE_DENSITY_LB_ADDON=0.30 STRIP_DROP=1.152
 
 # Views, descriptions, pictures and sign-off
 GRADE_HANDOFF = views/2.0

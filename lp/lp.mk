@@ -11,18 +11,20 @@ LP_PATCHES = $(UNGATED_PATCHES) lp/rtl.patch
 
 # Release 1.1's constraints, with the scan outputs' delays outside shift taken from the mean clock arrival
 # (lp/sdc/), and the grade's layout scripts: release 1.0's pins, the identification tie cells,
-# the macro placement, the spares after global placement and a tree buffer for each macro clock pin
+# the macro placement, the spares after global placement and a tree buffer for each macro clock pin. The macro
+# placement also thins the cells at the southern mouth of the channel between the northern history banks
+# (lp/macros.tcl).
 # The western back-pointer strip stands 1.152 um (24 M4 pitches) lower than in release 1.0, which leaves equal
 # passages of about 2.3 um above and below it. With the grade's 1.728 um the southern passage overflowed by one
 # track after repair.
 LP_SDC = lp/sdc/func.sdc
 LP_SDC_FILES = $(sort $(wildcard lp/sdc/*.sdc lp/sdc/*.tcl eco/sdc/*.sdc flow/sdc/*.tcl)) eco/sdc/resets.tcl $(LP_SDC)
 LP_DOC = doc/generated/1.2
-LP_FLOW_FILES = $(sort $(wildcard grade/*.tcl))
+LP_FLOW_FILES = $(sort $(wildcard grade/*.tcl lp/*.tcl))
 LP_MAX_UTILIZATION = 56
 LP_SETTINGS = MODE_SDC=$(abspath $(LP_SDC)) FOOTPRINT_TCL=$(abspath grade/pins.tcl) \
   PRE_FLOORPLAN_TCL=$(abspath grade/floorplan.tcl) \
-  MACRO_PLACEMENT_TCL=$(abspath grade/macros.tcl) POST_GLOBAL_PLACE_TCL=$(abspath grade/global_place.tcl) \
+  MACRO_PLACEMENT_TCL=$(abspath lp/macros.tcl) POST_GLOBAL_PLACE_TCL=$(abspath grade/global_place.tcl) \
   PRE_DETAIL_PLACE_TCL=$(abspath grade/detail_place_pre.tcl) CTS_MACRO_CLOCK_BUFFER=BUFx8_ASAP7_75t_SL \
   SETUP_SLACK_MARGIN=20 PLACE_DENSITY_LB_ADDON=0.30 STRIP_DROP=1.152
 
