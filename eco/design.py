@@ -32,6 +32,10 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = prefixed(arguments.source, bench[key])
+
+    # Point the bench at the copy's cases, since it runs from the project's root
+    cases = os.path.join(arguments.source, "tests", "cases") + "/"
+    bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
     with open(arguments.output, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
