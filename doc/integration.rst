@@ -39,9 +39,8 @@ The abstract, the three timing models and the nine test models of release
 without running the flow. Those of release 1.0 stay in ``views/``. Those of
 release 2.0, the 1 GHz grade, are in ``views/2.0/`` (Release 2.0, the 1 GHz
 grade).
-``make eco-views`` builds the views of release 1.1 from the ECO's layout into
-``build/eco/views/``, and the ECO's sign-off (``make eco-signoff``) writes the
-test models into its ``modes/`` folder with ``make check-modes``. For release
+``make eco-views`` builds the views of release 1.1 from its layout into
+``build/eco/views/``, the test models into its ``modes/`` folder. For release
 1.0, ``make views`` builds every view into ``build/flow/views/``.
 
 The abstract obstructs the whole outline on M1 to M9. Route nothing over the
@@ -304,8 +303,8 @@ The cells and their nets are dont_touch. To change a bit:
 1. Clear dont_touch on the pair and on the net.
 2. Move the net from the output pin of its cell to that of the other cell,
    and delete the net's wiring.
-3. Run the ECO route stage (``eco/route.tcl``). It routes every net that has
-   no wire, and refills nothing when no site was freed.
+3. Run the route stage of a change (``eco/route.tcl``). It routes every net
+   that has no wire, and refills nothing when no site was freed.
 4. Write the views again, as ``make eco-views`` does.
 
 The placement and every other wire stay as they are. ``make eco-metal-trial``
@@ -316,20 +315,21 @@ other net are unchanged.
 Spare cells
 ~~~~~~~~~~~
 
-The layout of release 1.1 holds 740 spare cells in 37 groups of 20, which
-is 1.01% of its 73,085 placed standard cells. The groups are placed where
-the logic sits, near every unit and the port logic, and every logic cell has
-a group within 48.5 um (16.3 um at the median). Every group holds the same
+The layout of release 1.1 holds 720 spare cells in 36 groups of 20, which
+is 0.97% of its placed standard cells. The groups are placed after global
+placement where the logic sits, near every unit and the port logic, and every
+logic cell has a group within 50.0 um (11.4 um at the median), by
+``eco/spare_table.py`` in release 1.1's sign-off. Every group holds the same
 cells, which the table below counts by kind. The library has no
 multiplexer, so use an AO22x1 with an inverter as one.
 
 The TIELOx1 of a group ties every input of its cells, and their outputs are
 left open. Every spare cell and its tie net are dont_touch. Each spare flop
-is clocked from the nearest ``clk`` leaf net of the tree, which was not
-rebuilt. A spare is named ``spare_<unit>_<n>_<kind>_<i>``. The table is
-written from the layout by ``eco/spare_table.py`` (``make spares``).
+hangs on a ``clk`` leaf net of the tree, which was built with them. A spare
+is named ``spare_<unit>_<n>_<kind>_<i>``. The table is written from the
+layout by ``eco/spare_table.py`` (``make eco-descriptions``).
 
-.. include:: generated/spares.rst
+.. include:: generated/1.1/spares.rst
 
 To fix the logic in metal only, map the change onto named spares, leave each
 gate that it replaces in place with its inputs tied, and run the route and

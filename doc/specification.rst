@@ -285,15 +285,13 @@ back-to-back frames    eight 4,096-byte frames of such text, each sent right    
                        after the one before, at ``BLOCK_SEGMENTS = 32``
 =====================  ========================================================  ===============
 
-A position that a long candidate skips costs about 2.9 cycles in these
+A position that a long candidate skips costs about two cycles in these
 conditions, against three for a settled one. Its byte is still counted into
-the literal histogram, which takes one byte every two cycles. Its candidate
-beat is taken, one a cycle, only after the jump has landed, because until
-then the candidate buffer is full of beats ahead of the head. A lone 8 KiB
-frame with two 4,095-byte jumps sends its last sequence 20,076 cycles after
-its first byte, against 24,610 for 8 KiB of literals, but the candidate
-beats of its second jump are taken after that, and the next frame waits for
-them.
+the literal histogram, which takes one byte every two cycles, and its
+candidate beat is dropped as it arrives, so the candidate input keeps pace
+with the bytes during the jump. A lone 8 KiB frame with two 4,095-byte jumps
+sends its last sequence 16,501 cycles after its first byte, against 24,611
+for 8 KiB of literals, and all of its candidate beats are taken before then.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
