@@ -15,7 +15,7 @@ LP_PATCHES = $(UNGATED_PATCHES) lp/rtl.patch
 # placement also thins the cells at the southern mouth of the channel between the northern history banks
 # (lp/macros.tcl).
 # The western back-pointer strip stands 1.152 um (24 M4 pitches) lower than in release 1.0, which leaves equal
-# passages of about 2.3 um above and below it. With the grade's 1.728 um the southern passage overflowed by one
+# passages of about 2.3 um above and below it. With release 1.1's 1.728 um the southern passage overflowed by one
 # track after repair.
 LP_SDC = lp/sdc/func.sdc
 LP_SDC_FILES = $(sort $(wildcard lp/sdc/*.sdc lp/sdc/*.tcl eco/sdc/*.sdc flow/sdc/*.tcl)) eco/sdc/resets.tcl $(LP_SDC)

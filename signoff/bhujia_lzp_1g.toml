@@ -176,6 +176,8 @@ names = ["m_seq_tkeep"]
 reason = "every sequence beat carries eight valid bytes, so tkeep is all ones by the interface description"
 
 # Planted faults for the project's own checks, on the grade's layout and descriptions
+# The bench reads the cases of the release's copy of the sources, whose candidate files are over 1 MB, so a fault
+# that runs the bench names them for its copy of the project.
 [[fault]]
 name = "scan_chain_order"
 build = "python3 tests/faults/swap_scan_inputs.py build/grade/results/asap7/bhujia_lzp/base/6_final.v doc/generated/2.0/chains.txt"
@@ -204,11 +206,13 @@ release = true
 name = "handshake_reset_alone"
 build = "sed -i 's/.core_crossing_rst_n (core_crossing_rst_n),/.core_crossing_rst_n (clk_reset_sync),/' build/grade/src/rtl/bhujia_lzp.sv"
 fails = "bench"
+needs = ["build/grade/src/tests/cases/edges/cands.hex", "build/grade/src/tests/cases/frames4k/cands.hex", "build/grade/src/tests/cases/history/cands.hex", "build/grade/src/tests/cases/repeats/cands.hex", "build/grade/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "status_without_request"
 build = "sed -i 's/idle_sync, cfg_busy}/idle_sync, cfg_pending}/' build/grade/src/rtl/lzp_apb.sv"
 fails = "bench"
+needs = ["build/grade/src/tests/cases/edges/cands.hex", "build/grade/src/tests/cases/frames4k/cands.hex", "build/grade/src/tests/cases/history/cands.hex", "build/grade/src/tests/cases/repeats/cands.hex", "build/grade/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "reset_order"
@@ -220,6 +224,7 @@ says = "xcheck: FAIL"
 name = "identification_of_release_1_1"
 build = "sed -i \"s/PART_NUMBER = 16'h4C5B;/PART_NUMBER = 16'h4C5A;/\" build/grade/src/rtl/lzp_tap.sv"
 fails = "bench"
+needs = ["build/grade/src/tests/cases/edges/cands.hex", "build/grade/src/tests/cases/frames4k/cands.hex", "build/grade/src/tests/cases/history/cands.hex", "build/grade/src/tests/cases/repeats/cands.hex", "build/grade/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "loaded_clock_leaf"

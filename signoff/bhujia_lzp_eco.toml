@@ -176,6 +176,8 @@ names = ["m_seq_tkeep"]
 reason = "every sequence beat carries eight valid bytes, so tkeep is all ones by the interface description"
 
 # Planted faults for the project's own checks, on release 1.1's layout and descriptions
+# The bench reads the cases of the release's copy of the sources, whose candidate files are over 1 MB, so a fault
+# that runs the bench names them for its copy of the project.
 [[fault]]
 name = "scan_chain_order"
 build = "python3 tests/faults/swap_scan_inputs.py build/eco/results/asap7/bhujia_lzp/base/6_final.v doc/generated/1.1/chains.txt"
@@ -196,11 +198,13 @@ release = true
 name = "handshake_reset_alone"
 build = "sed -i 's/.core_crossing_rst_n (core_crossing_rst_n),/.core_crossing_rst_n (clk_reset_sync),/' build/eco/src/rtl/bhujia_lzp.sv"
 fails = "bench"
+needs = ["build/eco/src/tests/cases/edges/cands.hex", "build/eco/src/tests/cases/frames4k/cands.hex", "build/eco/src/tests/cases/history/cands.hex", "build/eco/src/tests/cases/repeats/cands.hex", "build/eco/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "status_without_request"
 build = "sed -i 's/idle_sync, cfg_busy}/idle_sync, cfg_pending}/' build/eco/src/rtl/lzp_apb.sv"
 fails = "bench"
+needs = ["build/eco/src/tests/cases/edges/cands.hex", "build/eco/src/tests/cases/frames4k/cands.hex", "build/eco/src/tests/cases/history/cands.hex", "build/eco/src/tests/cases/repeats/cands.hex", "build/eco/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "reset_order"

@@ -183,6 +183,8 @@ names = ["m_seq_tkeep"]
 reason = "every sequence beat carries eight valid bytes, so tkeep is all ones by the interface description"
 
 # Planted faults for the project's own checks, on release 1.2's layout and descriptions
+# The bench reads the cases of the release's copy of the sources, whose candidate files are over 1 MB, so a fault
+# that runs the bench names them for its copy of the project.
 [[fault]]
 name = "scan_chain_order"
 build = "python3 tests/faults/swap_scan_inputs.py build/lp/results/asap7/bhujia_lzp/base/6_final.v doc/generated/1.2/chains.txt"
@@ -211,11 +213,13 @@ release = true
 name = "handshake_reset_alone"
 build = "sed -i 's/.core_crossing_rst_n (core_crossing_rst_n),/.core_crossing_rst_n (clk_reset_sync),/' build/lp/src/rtl/bhujia_lzp.sv"
 fails = "bench"
+needs = ["build/lp/src/tests/cases/edges/cands.hex", "build/lp/src/tests/cases/frames4k/cands.hex", "build/lp/src/tests/cases/history/cands.hex", "build/lp/src/tests/cases/repeats/cands.hex", "build/lp/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "status_without_request"
 build = "sed -i 's/idle_sync, cfg_busy}/idle_sync, cfg_pending}/' build/lp/src/rtl/lzp_apb.sv"
 fails = "bench"
+needs = ["build/lp/src/tests/cases/edges/cands.hex", "build/lp/src/tests/cases/frames4k/cands.hex", "build/lp/src/tests/cases/history/cands.hex", "build/lp/src/tests/cases/repeats/cands.hex", "build/lp/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "reset_order"
@@ -227,6 +231,7 @@ says = "xcheck: FAIL"
 name = "identification_of_release_1_1"
 build = "sed -i \"s/.VERSION      (4'd2)/.VERSION      (4'd1)/\" build/lp/src/rtl/bhujia_lzp.sv"
 fails = "bench"
+needs = ["build/lp/src/tests/cases/edges/cands.hex", "build/lp/src/tests/cases/frames4k/cands.hex", "build/lp/src/tests/cases/history/cands.hex", "build/lp/src/tests/cases/repeats/cands.hex", "build/lp/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "gate_misses_load_term"
@@ -238,16 +243,19 @@ says = "lockstep: FAIL"
 name = "gate_scan_enable_inverted"
 build = "sed -i 's/    .SE   (scan_en),/    .SE   (!scan_en),/' build/lp/src/rtl/lzp_clock_gate.sv"
 fails = "bench"
+needs = ["build/lp/src/tests/cases/edges/cands.hex", "build/lp/src/tests/cases/frames4k/cands.hex", "build/lp/src/tests/cases/history/cands.hex", "build/lp/src/tests/cases/repeats/cands.hex", "build/lp/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "early_job_strobe_widened"
 build = "sed -i 's/assign job_early = go_early \\&\\& !prep_frame_end \\&\\& !prep_long \\&\\& has_job;/assign job_early = go_early \\&\\& !prep_frame_end \\&\\& has_job;/' build/lp/src/rtl/lzp_parse.sv"
 fails = "bench"
+needs = ["build/lp/src/tests/cases/edges/cands.hex", "build/lp/src/tests/cases/frames4k/cands.hex", "build/lp/src/tests/cases/history/cands.hex", "build/lp/src/tests/cases/repeats/cands.hex", "build/lp/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "gate_closed_in_reset"
 build = "sed -i 's/assign result_load = !rst_n || d_valid;/assign result_load = rst_n || d_valid;/' build/lp/src/rtl/lzp_repeat.sv"
 fails = "bench"
+needs = ["build/lp/src/tests/cases/edges/cands.hex", "build/lp/src/tests/cases/frames4k/cands.hex", "build/lp/src/tests/cases/history/cands.hex", "build/lp/src/tests/cases/repeats/cands.hex", "build/lp/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "loaded_clock_leaf"
