@@ -238,6 +238,7 @@ name = "gate_misses_load_term"
 build = "sed -i 's/assign count_load = !rst_n || end_count_valid || /assign count_load = !rst_n || /' build/lp/src/rtl/lzp_input.sv"
 command = "make lockstep"
 says = "lockstep: FAIL"
+needs = ["build/eco/src/tests/cases/edges/cands.hex", "build/eco/src/tests/cases/frames4k/cands.hex", "build/eco/src/tests/cases/history/cands.hex", "build/eco/src/tests/cases/repeats/cands.hex", "build/eco/src/tests/cases/workload/cands.hex", "build/lp/src/tests/cases/edges/cands.hex", "build/lp/src/tests/cases/frames4k/cands.hex", "build/lp/src/tests/cases/history/cands.hex", "build/lp/src/tests/cases/repeats/cands.hex", "build/lp/src/tests/cases/workload/cands.hex"]
 
 [[fault]]
 name = "gate_scan_enable_inverted"
