@@ -215,6 +215,10 @@ def main():
         choices = "; ".join(bench.get("plusargs") or [])
         finish([f"case {arguments.case} matches {len(matches)} plusargs entries of the bench ({choices})"])
     plusargs = matches[0].split()
+
+    # Take a case folder that the design description names from the project's root, since the run is elsewhere
+    plusargs = [f"+cases={os.path.join(REPOSITORY, word[7:].rstrip('/'))}/" if word.startswith("+cases=") else word
+                for word in plusargs]
     say(f"design {arguments.design}: {len(design['files'])} RTL files, bench {bench['top']}, case {' '.join(plusargs)}")
     say(f"groups {arguments.groups}: {len(groups)} groups, {sum(group[1] for group in groups)} registers")
 
