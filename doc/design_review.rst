@@ -431,10 +431,11 @@ The rows after them are faults that the grade's own runs found in the flow.
        passages at their ends. In the grade 167 nets cross ``bp0`` near its
        north end, through the 1.08 um margin above the core, which
        overflowed after repair.
-     - The grade stands ``bp0`` 1.728 um lower with the rows above it cut,
-       thins the cells at the passages' mouths for global placement, and
-       spreads the placement further.
-     - ``runs/grade-1.rst``: no overflow at the first route or after the
+     - The grade stands ``bp0`` lower with the rows above it cut, thins the
+       cells at the passages' mouths for global placement, and spreads the
+       placement further. On the repaired RTL it takes release 1.2's 1.152 um
+       (DR-36).
+     - ``runs/grade-1.rst`` and ``runs/repair-1.rst``: no overflow after the
        repair on the final layout.
    * - DR-35
      - moderate
@@ -576,8 +577,11 @@ the RTL, and then the faults that release 1.2's own runs found in the flow.
        track after repair (5 edges at the first route), with 278 OA332
        cells packed west of the strip's southern end.
      - Release 1.2 stands the strip 1.152 um lower, which leaves passages of
-       about 2.3 um at both ends (``STRIP_DROP``). The grade keeps 1.728 um.
-     - ``runs/lp-1.rst``: no overflow at the first route or after the repair.
+       about 2.3 um at both ends (``STRIP_DROP``). The grade takes the same
+       setting since its layout of the repaired RTL, whose southern passage
+       overflowed too, and release 1.1 keeps 1.728 um.
+     - ``runs/lp-1.rst`` and ``runs/repair-1.rst``: no overflow after the
+       repair.
    * - DR-37
      - moderate
      - The metal-only trial found an identification bit by its net's name,

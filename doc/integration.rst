@@ -79,9 +79,9 @@ layout of release 1.1.
 =========  ======================  ======================  ======================
 clock      slow                    typical                 fast
 =========  ======================  ======================  ======================
-``clk``    227.8 (213.1 to 260.8)  179.0 (167.5 to 207.5)  154.2 (144.1 to 180.6)
-``pclk``   114.7 (109.5 to 118.1)  86.9 (82.8 to 90.1)     72.8 (68.6 to 76.0)
-``tck``    77.5 (77.0 to 77.8)     57.5 (57.1 to 57.8)     47.1 (45.9 to 47.4)
+``clk``    232.7 (221.9 to 249.3)  179.7 (172.9 to 190.5)  151.7 (145.0 to 159.8)
+``pclk``   109.0 (96.6 to 113.3)   82.6 (73.7 to 85.9)     68.7 (61.8 to 71.4)
+``tck``    90.0 (86.8 to 92.8)     66.6 (64.4 to 68.0)     54.7 (52.5 to 56.1)
 =========  ======================  ======================  ======================
 
 The timing models were written with propagated clocks, so their setup, hold
@@ -91,13 +91,13 @@ clock pins. The insertion delay above is for balancing only.
 
 Take the budget of ``rst_n`` from the SDC and the netlist, not from a model.
 
-At ``rst_n`` the models read 149 to 217 ps more slack than flat timing,
+At ``rst_n`` the models read 137 to 207 ps more slack than flat timing,
 because they fold the reset synchronizer's clock insertion into a setup arc
 against ``clk``.
 
 Every data port of the functional model and of each test model agrees with
-flat timing within 1.7 ps at each corner (``make check-views`` and ``make
-check-modes`` on the layout of release 1.1).
+flat timing within 1.4 ps at each corner (``make eco-check-views`` and the
+mode checks of release 1.1's sign-off on its layout).
 
 Power
 -----
@@ -114,7 +114,7 @@ The figures below come from the sign-off of release 1.1.
 ===================================================  ==========  =================
 figure                                               value       limit
 ===================================================  ==========  =================
-power on the workload, typical corner                66.4 mW
+power on the workload, typical corner                65.2 mW
 static drop at the workload power, 10.9 mV           1.55%       2.4% of the supply
 ===================================================  ==========  =================
 
@@ -215,8 +215,8 @@ flop to a port at each corner, on the extracted layout.
 figure, on the layout of release 1.1   value       corner
 =====================================  ==========  ==========
 paths in each direction                360         each
-worst setup slack                      +151.3 ps   slow
-worst hold slack                       +13.4 ps    fast
+worst setup slack                      +152.8 ps   slow
+worst hold slack                       +14.7 ps    fast
 =====================================  ==========  ==========
 
 To time a test mode at your top, take that mode's model (Views). The shift
@@ -360,9 +360,9 @@ IDCODE                     ``0x14C5A001``: part ``0x4C5A``,     ``0x04C5B001``: 
 APB ID register            ``0x4C5A0101``                       ``0x4C5A0200``
 outline, pins, supplies    release 1.0's                        unchanged: every pin where release
                                                                 1.0's abstract has it
-power on the workload      66.4 mW                              76.4 mW
-static drop                1.55%                                1.82%
-spare cells                740 in 37 groups                     720 in 36 groups
+power on the workload      65.2 mW                              77.1 mW
+static drop                1.55%                                1.81%
+spare cells                720 in 36 groups                     720 in 36 groups
 =========================  ===================================  ===================================
 
 Read the part number before you raise ``clk`` above 850 MHz: a part that
@@ -380,14 +380,14 @@ final layout:
 =========  ======================  ======================  ======================
 clock      slow                    typical                 fast
 =========  ======================  ======================  ======================
-``clk``    227.7 (214.0 to 249.3)  178.8 (167.8 to 198.7)  153.5 (144.1 to 172.6)
-``pclk``   91.5 (85.3 to 93.0)     68.6 (63.9 to 70.1)     56.7 (52.7 to 58.1)
-``tck``    78.2 (77.7 to 78.9)     58.6 (58.0 to 59.2)     48.4 (47.4 to 49.0)
+``clk``    229.3 (223.2 to 239.1)  179.6 (174.5 to 189.3)  154.2 (147.9 to 164.3)
+``pclk``   57.6 (55.0 to 58.7)     44.0 (41.3 to 45.4)     37.2 (34.1 to 38.8)
+``tck``    90.7 (88.9 to 94.5)     67.5 (65.8 to 70.0)     55.6 (54.0 to 57.1)
 =========  ======================  ======================  ======================
 
 The figures are from ``make grade-check-clocks`` on the grade's sign-off
 layout (the grade's sign-off record). Its models agree with flat timing
-within 1.0 ps on every data port at each corner, in func and in each test
+within 1.5 ps on every data port at each corner, in func and in each test
 mode.
 
 Memory BIST at 1 GHz takes 20,480 ``clk`` cycles for all twelve macros
@@ -426,10 +426,10 @@ IDCODE                     ``0x14C5A001``: part ``0x4C5A``,     ``0x24C5A001``: 
 APB ID register            ``0x4C5A0101``                       ``0x4C5A0102``
 outline, pins, supplies    release 1.0's                        unchanged: every pin where release
                                                                 1.0's abstract has it
-power on the workload      66.4 mW                              55.96 mW
-standard-cell power        not measured                         10.73 mW
-static drop                1.55%                                1.46%
-spare cells                740 in 37 groups                     720 in 36 groups
+power on the workload      65.2 mW                              56.39 mW
+standard-cell power        not measured                         11.16 mW
+static drop                1.55%                                1.48%
+spare cells                720 in 36 groups                     720 in 36 groups
 =========================  ===================================  ===================================
 
 The version field tells the two apart. Both run the same software, since
@@ -440,9 +440,9 @@ insertion are its own:
 =========  ======================  ======================  ======================
 clock      slow                    typical                 fast
 =========  ======================  ======================  ======================
-``clk``    259.1 (245.3 to 274.4)  199.8 (189.3 to 212.8)  169.0 (159.4 to 181.4)
-``pclk``   103.0 (95.0 to 105.3)   78.4 (73.0 to 80.7)     65.7 (60.7 to 68.2)
-``tck``    74.6 (73.8 to 75.6)     56.6 (55.5 to 57.6)     47.2 (44.6 to 48.3)
+``clk``    278.9 (263.1 to 297.9)  213.0 (201.5 to 232.6)  178.4 (168.6 to 198.3)
+``pclk``   137.1 (131.3 to 139.1)  103.5 (98.9 to 105.2)   85.5 (81.5 to 87.2)
+``tck``    89.0 (87.8 to 90.8)     66.4 (65.6 to 67.6)     54.9 (53.8 to 56.4)
 =========  ======================  ======================  ======================
 
 The figures are from ``make lp-check-clocks`` on release 1.2's sign-off

@@ -3,38 +3,24 @@ Bhujia-LZP releases
 
 Releases 1.1, 1.2 and 2.0 are the hand-offs of Bhujia-LZP that chip
 integration can take, all in release 1.0's outline and with every pin where
-release 1.0 has it. Release 1.1 runs ``clk`` at 850 MHz. It is release 1.0's
-routed block with a functional ECO, so the placement, the clock tree and the
-routing of 1.0 are kept, and only the changed logic, the spare cells and
-their wires are new. Release 1.2 is the same part as 1.1 with the same
-function cycle for cycle, in a new layout from RTL whose registers are
-clock-gated, so that it spends less power on the same work. Release 2.0 is
-the 1 GHz grade of release 1.1, a part of its own with a new layout.
+release 1.0 has it. Release 1.1 runs ``clk`` at 850 MHz. It is release 1.0
+with the fixes of its RTL patch, in a new layout from RTL. Release 1.2 is the
+same part as 1.1 with the same function cycle for cycle, in a new layout from
+RTL whose registers are clock-gated, so that it spends less power on the
+same work. Release 2.0 is the 1 GHz grade of release 1.1, a part of its own
+with a new layout.
 
-Release 1.2 is built and recorded but not yet signed off. Its record run
-(``make lp-signoff SIGNOFF_ARGS=--record`` on commit ``6b19ac0``,
-``runs/lp-signoff-1.rst``) passed 26 checks, every timing, power and layout
-check among them, and failed the mutant draw, the RTL check, the scan
-outputs' budget outside shift and three planted faults. The README's open
-items give what remains for each.
+The RTL of all three carries the repairs of seven faults that were found
+after their first hand-off (Bhujia-LZP design review, Repairs of releases
+1.1, 1.2 and 2.0), and each was laid out again from it. The record runs of the three layouts are
+``make eco-signoff``, ``make lp-signoff`` and ``make grade-signoff`` with
+``SIGNOFF_ARGS=--record`` at commit ``175b3b1`` (``runs/repair-1.rst``), and
+the README's table gives their figures. None of the repaired releases has a
+release run yet.
 
-Release 2.0 is commit ``3d788d0``. Its release run (``runs/release-2.0.rst``)
-is ``make grade-release SIGNOFF_ARGS=--release`` on a clean checkout of that
-commit, and ``make signoff-1x SIGNOFF_ARGS=--release`` on a clean checkout of
-commit ``71ef00d`` for releases 1.0 and 1.1, which differs from
-``3d788d0`` only in the grade's test patch, records and documents. Both ended in
-SIGNOFF PASS under the release bars, for release 2.0 (``bhujia_lzp_1g``, 31
-checks passed, its ten planted faults and the record included), release 1.0
-(31) and release 1.1 (32), and every own check passed on all three
-layouts.
-
-Release 1.1 is commit ``a311ee8``. Its release run (``make signoff
-SIGNOFF_ARGS=--release`` on a clean checkout, ``runs/release-1.1.rst``) ended
-in SIGNOFF PASS under the release bars for 1.0 and for 1.1, and every own
-check passed on both layouts. A first release run, on commit ``c86bc6c``,
-missed one figure of the record (1471 excepted endpoints recorded before the
-last constraint fix, 1483 measured); the record was renewed on that run's
-layout before the second.
+Release 1.0 stays as released at commit ``adb9177``
+(``runs/release-1.0.rst``). Its RTL and bench are unchanged, and its layout
+rebuilds from them as before.
 
 Release 1.2
 -----------
@@ -48,7 +34,7 @@ architecture, at 850 MHz. It is a new layout from RTL, built beside releases
 What changed
 ~~~~~~~~~~~~
 
-The RTL puts 8,624 of the core's 10,468 registers behind 100 clock gates,
+The RTL puts 8,624 of the core's registers behind 100 clock gates,
 each an integrated clock gate (``lzp_clock_gate``) for a group of registers
 that share a load condition. Each gate's enable comes from registers or
 shallow logic, every gate passes the clock while ``scan_en`` is high, and
@@ -90,15 +76,17 @@ macros, their Liberty views        31.43           31.43          0.00
 macros, fixed workload figures     13.80           13.80          0.00
 registers                          10.47           3.45           -7.02
 clock gates                        0.00            0.08           +0.08
-clock tree                         5.10            2.77           -2.33
-other logic                        4.73            4.43           -0.30
-standard cells                     20.30           10.73          -9.57
-total                              65.53           55.96          -9.57
+clock tree                         5.10            2.91           -2.19
+other logic                        4.73            4.71           -0.02
+standard cells                     20.30           11.16          -9.14
+total                              65.53           56.39          -9.14
 =================================  ==============  =============  ======
 
-The trial is release 1.1's RTL with version 2 in release 1.2's flow, routed
-for this table only (``runs/lp-trial.rst``). Release 1.1's own release run
-read 66.4 mW. The limits are 60.0 mW in all and 14.5 mW of standard cells.
+The trial is release 1.1's RTL before the repair, with version 2, in release
+1.2's flow, routed for this table only (``runs/lp-trial.rst``). The release
+1.2 column is its record run on the repaired RTL (``runs/repair-1.rst``), and
+release 1.1's record run on the same RTL read 65.2 mW. The limits are 60.0 mW
+in all and 14.5 mW of standard cells.
 
 The layout takes release 2.0's scripts: release 1.0's pins, the
 identification tie cells kept for the spare stage, the spares (720 cells in
@@ -106,12 +94,14 @@ identification tie cells kept for the spare stage, the spares (720 cells in
 leaves, a clock buffer for each macro clock pin, and the passages at the
 ends of the back-pointer strips thinned for global placement. The western
 strip stands 1.152 um lower than in release 1.0, which leaves passages of
-about 2.3 um above and below it (``runs/lp-1.rst``).
+about 2.3 um above and below it (``runs/lp-1.rst``), and the southern mouth
+of the channel between the northern history banks is thinned as well
+(``lp/macros.tcl``, ``runs/repair-1.rst``).
 
 How it is built
 ~~~~~~~~~~~~~~~
 
-Release 1.2's changes to the sources are patches applied after the ECO's to
+Release 1.2's changes to the sources are patches applied after release 1.1's to
 a copy in ``build/lp/src``: ``lp/version.patch`` (version 2),
 ``lp/tests.patch`` (the bench's expected identification) and
 ``lp/rtl.patch`` (the clock gates and their checks). The release's targets
@@ -152,17 +142,17 @@ How to build each release
 =========  =====================================  ==========================================
 release    build and views                        sign-off
 =========  =====================================  ==========================================
-1.0        ``make gds views``                     ``make signoff-1x`` (with 1.1)
-1.1        ``make eco-gds eco-views`` (after      ``make eco-signoff``
-           ``make gds``)
+1.0        ``make gds views``                     ``make signoff-10`` from a clean build
+1.1        ``make eco-gds eco-views``             ``make eco-signoff``, or ``make
+                                                  eco-release`` from a clean build
 1.2        ``make lp-gds lp-views``               ``make lp-signoff``, or ``make
                                                   lp-release`` from a clean build
 2.0        ``make grade-gds grade-views``         ``make grade-signoff``, or ``make
                                                   grade-release`` from a clean build
 =========  =====================================  ==========================================
 
-``make signoff`` runs ``signoff-1x``, ``grade-release`` and ``lp-release``
-one after another, each from a clean build folder.
+``make signoff`` runs ``signoff-10``, ``eco-release``, ``grade-release`` and
+``lp-release`` one after another, each from a clean build folder.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -200,7 +190,8 @@ of the specification stands unchanged. The workload runs at 3.28 cycles per
 byte and back-to-back 4 KiB frames at 3.10, as in release 1.1.
 
 The layout differs from 1.0's where the grade's runs called for it
-(``runs/grade-1.rst``). The western back-pointer strip stands 1.728 um lower,
+(``runs/grade-1.rst``, ``runs/repair-1.rst``). The western back-pointer
+strip stands 1.152 um lower,
 global placement keeps the cells thinner at the ends of both strips and
 spreads them further, each macro clock pin has a clock buffer of its own, and
 the spares (720 cells in 36 groups) and the identification partners are
@@ -212,7 +203,7 @@ How it is built
 
 The grade's changes to the sources are the patches ``grade/rtl.patch`` (with
 the design description's 1.000 ns) and ``grade/tests.patch`` (the expected
-identification codes, and ``clk`` at 1.000 ns in the gate-level benches), applied after the ECO's to a copy in
+identification codes, and ``clk`` at 1.000 ns in the gate-level benches), applied after release 1.1's to a copy in
 ``build/grade/src``. The release's targets build the grade's layout in
 ``build/grade`` with its own constraints (``grade/sdc/``) and the hooks and
 settings of ``grade/grade.mk``. Its sign-off configuration is
@@ -227,7 +218,7 @@ command                    what it does
 ``make grade-handoff``     copies them into ``views/2.0/``
 ``make grade-signoff``     its sign-off and every own check on its layout
 ``make grade-release``     a clean rebuild of the grade, then ``grade-signoff``
-``make signoff``           releases 1.0 and 1.1 (``signoff-1x``), the grade, then 1.2
+``make signoff``           releases 1.0 and 1.1, the grade, then 1.2
 ``make grade-NAME``        any other target of the release on the grade's build
 =========================  =====================================================
 
@@ -241,19 +232,32 @@ Release 1.1
 What changed
 ~~~~~~~~~~~~
 
-The ECO fixes the configuration handshake and the reset order, makes the
-identification fields programmable in metal, and adds spare cells. Each
-change has a row in the design review (Bhujia-LZP design review, Release
-1.1).
+Release 1.1 fixes faults of release 1.0 in its configuration handshake, its
+reset order and its test, makes the identification fields programmable in
+metal, and adds spare cells. Its RTL also carries the repairs of seven later
+faults. Each change has a row in the design review (Bhujia-LZP design
+review, Release 1.1, and Repairs of releases 1.1, 1.2 and 2.0).
 
-* Either reset now clears both ends of the configuration handshake, and
+* Either reset clears both ends of the configuration handshake, and
   STATUS bit 0 stays high after either reset until the core has applied
   CTRL. Once the bit reads low, the core uses CTRL's current value.
-* ``rst_n`` and ``presetn`` may be released in either order.
+* ``rst_n`` and ``presetn`` may be released in either order. ``presetn``
+  clears the ``clk`` ends of the CTRL and snapshot handshakes at a ``clk``
+  edge, and a core reset leaves the counter registers at the last snapshot.
+* The parser is busy from a frame's first byte until its last sequence has
+  been sent, for STATUS bit 1, CYCLES, the application of CTRL and the BIST
+  start alike.
+* The TAP updates the instruction and BIST_CTRL on the falling edge of
+  ``tck``, and a BIST start that has passed Update-DR runs through a
+  ``trst_n``.
+* A segment's back-pointers are never overwritten while it waits for its
+  walk, a malformed slot of a frame's position 1 is emptied after a frame
+  that ended by a jump, and a match finder that sends its two streams in step
+  no longer hangs the parser on a long candidate.
 * The manufacturer field of IDCODE and a version field in IDCODE and the ID
   register come from pairs of tie cells. Release 1.1 reads version 1: ID
   ``0x4C5A0101`` and IDCODE ``0x14C5A001``.
-* 740 spare cells in 37 groups lie among the logic, for a later fix in
+* 720 spare cells in 36 groups lie among the logic, for a later fix in
   metal only.
 * External test is timed (``make extest-paths``), and the test modes have
   timing models of their own (``make check-modes``).
@@ -262,71 +266,41 @@ How it is built
 ~~~~~~~~~~~~~~~
 
 The RTL, tests, constraints and flow scripts of release 1.0 are unchanged,
-so ``make gds`` still rebuilds the database of 1.0. The ECO's RTL and test
-changes are the patches ``eco/rtl.patch`` and ``eco/tests.patch``, which
-``make eco-src`` applies to a copy of the sources in ``build/eco/src``. The
-ECO itself is a sequence of stages on the final database of 1.0, each of
-which saves its database:
+so ``make gds`` still rebuilds the database of 1.0. Release 1.1's RTL and
+test changes are the patches ``eco/rtl.patch`` and ``eco/tests.patch``,
+which the release's targets apply to a copy of the sources in
+``build/eco/src``. Its layout is built in ``build/eco`` by the rules of a
+patched build (``scripts/patched.mk``), with release 1.1's constraints
+(``eco/sdc/``) and the grade's layout scripts at 850 MHz: release 1.0's
+pins, the identification tie cells, the macro placement, the spares placed
+after global placement and a clock buffer for each macro clock pin. Its
+sign-off configuration is ``signoff/bhujia_lzp_eco.toml`` with the block's
+limits.
 
-==============  ===================  ==================================================================
-stage           script               what it does
-==============  ===================  ==================================================================
-patch           ``eco/patch.tcl``    removes the fill, patches in the fan-in cones of the changed
-                                     register inputs from the synthesized patched RTL, and sweeps
-                                     the gates that drive nothing
-spares          ``eco/spares.tcl``   adds the spare groups and the identification partners
-place           ``eco/place.tcl``    legalizes the new cells with every released cell locked
-repair          ``eco/repair.tcl``   repairs slew and timing with the released cells and nets held
-route           ``eco/route.tcl``    routes the nets without wires incrementally, then in detail,
-                                     and refills
-final           the flow             final report, DEF, GDS and netlist
-==============  ===================  ==================================================================
-
-``eco/cone_patch.py`` finds the register inputs whose function changed by
-simulating the synthesized netlists of 1.0 and 1.1 with equal values at
-every register, port and macro output. The route stage serves a later
-metal-only change as it is, because it routes only the nets that have lost
-their wires.
-
-The ECO has its own sign-off configuration (``signoff/bhujia_lzp_eco.toml``)
-with the same limits as the block's, its own constraints per mode
-(``eco/sdc/``), and a frozen table against the final layout of 1.0.
+Release 1.1 was first laid out as an ECO on the routed database of release
+1.0. That ECO's make rules (``eco/database_eco.mk``) and stage scripts
+(``eco/patch.tcl``, ``eco/spares.tcl``, ``eco/place.tcl``,
+``eco/repair.tcl``, ``eco/cone_patch.py``) stay in the tree, outside the
+build and CI, and run at commit ``cdf4e95``. The metal-only trial still uses
+``eco/retie.tcl``, ``eco/route.tcl`` and ``eco/compare_layers.py``.
 
 =====================  =========================================================
 command                what it does
 =====================  =========================================================
 ``make gds views``     release 1.0's layout and views in ``build/flow/``
-``make eco-gds``       release 1.1's layout in ``build/eco/``, after 1.0's
+``make eco-gds``       release 1.1's layout in ``build/eco/``
 ``make eco-views``     release 1.1's views in ``build/eco/views/``
 ``make eco-handoff``   copies 1.1's abstract and models into ``views/1.1/``
 ``make eco-signoff``   sign-off of 1.1 and every own check on its layout
-``make signoff``       both releases from a clean build folder, each signed off
+``make eco-release``   a clean rebuild of release 1.1, then ``eco-signoff``
+``make eco-NAME``      any other target of the release on release 1.1's build
 =====================  =========================================================
 
-What was kept
-~~~~~~~~~~~~~
-
-The sign-off compares the final layout of 1.1 with that of 1.0 and holds the
-pins, their order on the edges, the outline, the placement and the clock
-tree. The only exceptions are the cells that the sweep removed and the new
-sinks of the clock tree: the APB reset synchronizer on ``clk`` and the spare
-flops. No released cell moved or changed its size.
-
-==========================  =========  =======================================
-figure                      1.1        bound
-==========================  =========  =======================================
-cells added                 947        1,000
-cells removed               67         67, the gates of the replaced cones
-cells resized               0          0
-cells moved                 0          0
-nets rerouted               613        759, 1% of the nets
-==========================  =========  =======================================
-
-Timing, power and drop moved little. Setup slack is +61.4 ps at the slow
-corner as in 1.0. Hold slack at the fast corner is +11.9 ps against 12.0,
-and at the slow corner +28.6 ps against 32.3, since the spare flops load the
-``clk`` leaves that they hang on. Power on the workload is 66.4 mW against
-66.3, and the static drop 1.55% in both.
+Release 1.1's layout of the repaired RTL keeps release 1.0's outline, pins
+and macro places, with the western back-pointer strip 1.728 um lower, and
+routes with no overflow after repair. Its record run read +64.6 ps of setup
+slack at the slow corner, +13.4 ps of hold slack at the fast corner, 65.2 mW
+on the workload and 1.55% of static drop (``runs/repair-1.rst``).
 
 Views
 ~~~~~
@@ -341,13 +315,13 @@ slow, typical and fast
 test-mode timing models        views/1.1/modes/  ``make eco-views``, one session a mode and
 (shift, capture, extest)                         corner
 GDS, netlist, SPEF, SDC        build             ``make eco-views``
-spare cell table               doc/generated     written from the layout by
-                                                 ``eco/spare_table.py``
+chains, BIST, pins, spares     doc/generated/    ``make eco-descriptions`` and the placement
+                               1.1/              stage
 =============================  ================  =============================================
 
-The scan chains, the BIST description and the pins are those of release
-1.0, since the ECO adds no scan flop, macro or pin. You use the views as the
-integration guide (Bhujia-LZP integration guide) describes.
+The abstract equals release 1.0's, so release 1.1 takes 1.0's tile and bumps.
+You use the views as the integration guide (Bhujia-LZP integration guide)
+describes.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -355,15 +329,12 @@ Known limitations
 * The fakeram views of the twelve macros have one typical Liberty corner and
   no layout. Timing through the macros, their power and the drop inside them
   are estimates (Bhujia-LZP integration guide, Estimates).
-* At ``rst_n`` the models read 149 to 217 ps more slack than flat timing, so
-  a reset budget must not be taken from them.
+* At ``rst_n`` the models read more slack than flat timing, so a reset
+  budget must not be taken from them.
 * The shortest reset assertions are four-state figures, and the one for
   ``trst_n`` comes from the RTL alone.
-* The spare flops add load to the ``clk`` leaves that they hang on, and the
-  router rerouted those leaves. Hold at the fast corner fell by up to a few
-  picoseconds on the flops of those leaves.
-* Seven mutants survive the bench, each for a reason given under Known
-  weaknesses, and the other weaknesses listed there stand.
+* The mutants that survive the bench, and the other weaknesses listed under
+  Known weaknesses, stand.
 
 Release 1.0
 -----------
@@ -372,8 +343,8 @@ Release 1.0 was the first hand-off: the routed block at 850 MHz in ASAP7
 with its views. Its release run (``make signoff SIGNOFF_ARGS=--release`` on
 commit ``adb9177``, ``runs/release-1.0.rst``) ended in SIGNOFF PASS under
 the release bars. Its views stay in ``views/``, built by ``make views`` and
-copied by ``make handoff``, and ``make signoff`` rebuilds and signs it off
-before the ECO. Its interface differs from 1.1's in the ID register
+copied by ``make handoff``, and ``make signoff-10``, the first part of ``make
+signoff``, rebuilds and signs it off. Its interface differs from 1.1's in the ID register
 (``0x4C5A0100``), the IDCODE (``0x04C5A001``), the handshake faults that
 1.1 fixes, and the reset order that it required (``rst_n`` held low until
 ``presetn`` had been low across two rising edges of ``pclk``).
@@ -381,7 +352,8 @@ before the ECO. Its interface differs from 1.1's in the ID register
 Known weaknesses
 ----------------
 
-Seven mutants survive the bench. Each was traced through the RTL, with
+Seven mutants survive the bench of releases 1.1 and 2.0, the same seven in
+both draws, with the line numbers of release 1.1's RTL. Each was traced through the RTL, with
 temporary probes on a copy of it counting the cases where a count is given,
 and none was found to change anything that the specification lets a test
 observe:
@@ -394,13 +366,13 @@ observe:
      - why no test catches it
    * - ``lzp_lanes.sv:65``, one bit of the length-24 match price stuck
      - that price is used only for an arc issued three positions behind the head as the head moves on, which the scoreboard never allows (0 times in 12 runs)
-   * - ``lzp_trace.sv:223``, ``hold_valid`` stuck at 1 in ``hold_go``
+   * - ``lzp_trace.sv:226``, ``hold_valid`` stuck at 1 in ``hold_go``
      - it rewrites the last back-pointer with the same data at the same address
    * - ``lzp_input.sv:595``, zeroing of bytes past the frame end
      - the repeat compare masks every byte at or beyond its limit, which never exceeds the bytes available
    * - ``lzp_sram_64x64.sv:58``, bypass read address captured outside test mode
      - the bypass is used only in test mode, where every read reloads it first
-   * - ``lzp_parse.sv:571``, literal price read in the first block
+   * - ``lzp_parse.sv:584``, literal price read in the first block
      - the first block uses the default price, and the read is refreshed before a later block uses it
    * - ``lzp_input.sv:438``, jump landing on a block end not seen
      - the head applies the same count test at the same position, so only timing changes
@@ -408,17 +380,44 @@ observe:
      - test-mode reads return the bypass, and every core reset clears the histogram
 
 
+Release 1.2's RTL has other line numbers, so its draw differs. Its bench
+catches 24 of 30 mutants of the whole draw, under the 85% bar. Four
+survivors are of the classes above (bytes zeroed past the frame end, two
+bits of the length-24 match price, ``hold_valid`` in ``hold_go``). Two have
+no test that catches them and were not traced: ``lzp_parse.sv:1285``,
+``head_age[0]`` stuck at 1, and ``lzp_input.sv:647``, the lookahead's valid
+term stuck at 0. The gate mutants of release 1.2, a gate's scan enable
+inverted and ``prep_long`` stuck at 0 in the early job strobe, are proved
+equivalent by the check, since they change only when a gated register is
+clocked, and the gate checks in the RTL fail the bench on each (planted
+faults ``gate_scan_enable_inverted`` and ``early_job_strobe_widened``).
+
 Other weaknesses, not mended:
 
-* Production test. The capture simulation runs without delays, so its clk
-  step checks logic, not timing. Its fault site on the ``apb_prdata``
-  multiplexer is seen in 82 of 128 random patterns on the layout of release
-  1.1 (22 of 128 on 1.0), so another seed or chain order could miss it.
-* Timing models. At ``rst_n`` the models read 149 to 217 ps more slack than
+* Production test. The capture simulation runs without delays, so its two
+  ``clk`` edges check the logic of launch on capture and sign-off's capture
+  mode checks its timing. Its fault site on the ``apb_prdata`` multiplexer is
+  seen in 27 of 128 random patterns on the layout of release 1.1, so another
+  seed or chain order could miss it.
+* TAP data register. In releases 1.1, 1.2 and 2.0 the TAP's shift register
+  has no reset, so that ``trst_n`` cannot split an update of BIST_CTRL. It
+  stays unknown in scan test, where it feeds only ``tap_tdo`` and BIST_CTRL,
+  and the capture simulation leaves it out of the state it watches. A core
+  reset clears BIST_CTRL and the done synchronizer on ``tck`` at once, so a
+  TAP capture of BIST_CTRL or BIST_STATUS in that ``tck`` cycle may read
+  them partly cleared. ``tap_tdo`` drives 0 outside the shift states rather
+  than being left inactive.
+* TAP update. A BIST_CTRL update still takes effect at the falling edge in
+  Update-DR when ``trst_n`` comes after the rising edge that entered
+  Update-DR, so that a start is never split.
+* Busy. STATUS bit 1 falls four ``clk`` cycles after a frame's first byte is
+  taken, since the input stage holds the byte that long before the parse
+  sees it.
+* Timing models. At ``rst_n`` the models read 137 to 207 ps more slack than
   flat timing, because they fold the reset synchronizer's clock insertion
   into a setup arc, so a reset budget must not be taken from them.
   Constraints that name the block's own cells, such as the bound from
-  ``trst_n`` and the ECO's bounds on the handshake's resets, cannot be applied
+  ``trst_n`` and release 1.1's bounds on the handshake's resets, cannot be applied
   at a top. The bist mode has no model of its own, since its constraints
   equal the functional ones.
 * Handshake test. With ``clk`` running, a STATUS bit 0 that reads low one
@@ -426,8 +425,6 @@ Other weaknesses, not mended:
   because the core applies CTRL three ``clk`` cycles later, before a frame can
   start. The bench catches that fault only by reading STATUS while ``clk`` is
   stopped (``handshake_status_phases``).
-* Spare flops. They hang on the nearest ``clk`` leaves of the kept tree, whose
-  nets were rerouted. Hold at the slow corner fell from +32.3 to +28.6 ps.
 * Abstract. It blocks M8 and M9 over the whole die and gives the supplies as
   the M9 straps, so the chip reaches them only from bumps above the block.
 * Extraction. The three SPEF files come from one set of extraction rules,
@@ -437,7 +434,7 @@ Other weaknesses, not mended:
   change to the netlist or floorplan gives a new placement and may bring a
   few edges back. A region adjustment meant to give the cell-free channels
   their full capacity left 111 edges over after the repair, and is not used.
-* Identification cells. The ECO's spare stage only warns when it finds
+* Identification cells. The spare stage only warns when it finds
   other than the 15 identification tie cells that the design has, so a
   synthesis that folded one into a constant would leave that bit without a
   partner for a metal-only change, with no failing check (the bench still
@@ -452,9 +449,6 @@ Other weaknesses, not mended:
 * Grade spares. The flow places the grade's 720 spares with the logic; the
   farthest logic cell is 82.1 um from a group (release 1.1: 48.5 um), though
   95% lie within 28.4 um.
-* Grade closure runs. Closure runs 4 to 11 ran with the mode checks' trial
-  switch, which turns a failing mode check into a note. The sign-off build of
-  the grade ran without it and was byte-identical to run 11.
 * Grade pins. Keeping release 1.0's pins puts the APB logic back west of the
   western back-pointer strip, so the grade's placement is spread further than
   release 1.0's (density addon 0.30 in place of 0.20) to clear the route there.

@@ -57,3 +57,9 @@ lp-sdc-check,partial sign-off of sdc constrained and exceptions (passed),,,,,,,,
 lp-signoff-dev,whole sign-off of run 3 (stopped during its planted faults: mutants 24 of 30 and sdc failed),50.2,0.0,12.7,0,0,10528.3,55,76395
 grade-rebuild-1,final (the grade rebuilt from a clean clone: DEF and netlists byte-identical),,,,0,,,,
 grade-power-1,sign-off power check alone on the grade's release layout (76.39 mW; 23.43 mW of standard cells),,,,,,,,
+repair-eco-trial,final (release 1.1's RTL before the repair with the grade's scripts at 850 MHz; flow's report),70.3,0.0,13.7,0,,,,
+repair-lp-4,global route (release 1.2 on the repaired RTL; 2 edges over after repair; not routed),,,,2,,,,
+repair-grade-7,global route (release 2.0 trials with a 30 ps setup margin or a 0.34 density addon; 1 and 2 edges over),,,,1,,,,
+repair-eco,record sign-off of release 1.1's layout of the repaired RTL (failed the bench faults on missing case files),64.6,0.0,13.4,0,0,10350.7,54,74282
+repair-grade,record sign-off of release 2.0's layout of the repaired RTL (failed the bench faults on missing case files),17.0,0.0,11.7,0,0,10495.9,54,75387
+repair-lp,record sign-off of release 1.2's layout of the repaired RTL (mutants 24 of 30 open; faults and rtl passed alone),64.3,0.0,8.5,0,0,10645.0,55,77304
