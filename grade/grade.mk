@@ -13,8 +13,9 @@ GRADE_MAX_UTILIZATION = 56
 
 # Settings of the grade's layout, each a hook or value of its own in place of the release's
 # The pins keep release 1.0's places and the floorplan the identification tie cells. The macro placement stands the
-# western back-pointer strip 1.152 um lower, which leaves passages of about 2.3 um at both its ends, and thins the cells at the mouths of the passages round both strips, for global
-# placement only, which also spreads the cells further (PLACE_DENSITY_LB_ADDON). The spares are placed after global
+# western back-pointer strip 1.152 um lower, which leaves passages of about 2.3 um at both its ends, and thins the
+# cells at the mouths of the passages round both strips, for global placement only, which also spreads the cells
+# further (PLACE_DENSITY_LB_ADDON). The spares are placed after global
 # placement, each macro clock pin gets a tree buffer of its own, and the repairs keep 20 ps of setup margin for the
 # move from the placement's wire estimate to the global route's.
 GRADE_SETTINGS = MODE_SDC=$(abspath $(GRADE_SDC)) FOOTPRINT_TCL=$(abspath grade/pins.tcl) \
