@@ -63,3 +63,14 @@ repair-grade-7,global route (release 2.0 trials with a 30 ps setup margin or a 0
 repair-eco,record sign-off of release 1.1's layout of the repaired RTL (failed the bench faults on missing case files),64.6,0.0,13.4,0,0,10350.7,54,74282
 repair-grade,record sign-off of release 2.0's layout of the repaired RTL (failed the bench faults on missing case files),17.0,0.0,11.7,0,0,10495.9,54,75387
 repair-lp,record sign-off of release 1.2's layout of the repaired RTL (mutants 24 of 30 open; faults and rtl passed alone),64.3,0.0,8.5,0,0,10645.0,55,77304
+repair-2,final (releases 1.1 and 2.0 on the repair without the presetn hop; flow's report; release 1.2 not routed with 2 edges over),42.6,0.0,12.1,0,,,,
+repair-3,final (all three on the whole repair; flow's report for release 1.1; 2.0 +19.6/+13.0 and 1.2 +45.0/+12.7),64.4,0.0,13.4,0,,,,
+repair-4,final (trst_n bound kept for release 1.0 alone; release 1.1's final layout; 2.0 routed at +0.7 ps but missed extest by 1.8 ps; 1.2 not routed),52.4,0.0,11.9,0,,,,
+repair-5,global route (release 1.2 with the western corners of hist2 and hist3 thinned; 2 edges over; capture hold -0.9 ps),,,,2,,,,
+repair-6,global route (release 1.2 trials: density addon 0.34 left 2 edges over; the channel mouth thinned left none),44.6,0.0,15.0,0,,,,
+repair-8,final (release 2.0 with bp0 1.152 um lower and release 1.2 with the channel mouth thinned; flow's report for 2.0; 1.2 +54.2/+12.7),20.9,0.0,11.2,0,,,,
+repair-faults,partial sign-off of the faults alone after naming the case files (1.1 3 of 3; 2.0 7 of 7; 1.2 11 of 11 caught),,,,,,,,
+repair-lp-rtl,partial sign-off of release 1.2's RTL check alone after its pending row was removed (6 of 6 passed),,,,,,,,
+repair-eco-whole,whole sign-off of release 1.1 on the files of 0fc9778 (SIGNOFF PASS; 31 passed),64.6,0.0,13.4,0,0,10350.7,54,74282
+repair-grade-whole,whole sign-off of release 2.0 on the files of 0fc9778 (SIGNOFF PASS; 31 passed),17.0,0.0,11.7,0,0,10495.9,54,75387
+repair-ci,make test on a clean clone of 6f62cbc (11 passed; 1793 s at 3 cores beside three sign-offs) and its release steps again on 95abe60 (4 passed),,,,,,,,
