@@ -273,17 +273,25 @@ takes 3.0 cycles per byte. The testbench measures two runs from the first byte t
 to the last sequence sent, with both inputs offering a beat every cycle and
 ``m_seq_tready`` held high:
 
-=====================  ========================================================  ===============
-run                    bytes, candidates and block size                          cycles per byte
-=====================  ========================================================  ===============
-sustained workload     one 40,960-byte frame of generated text (words, numbers,  3.28
+=====================  ========================================================  ===============  =======
+run                    bytes, candidates and block size                          cycles per byte  cycles
+=====================  ========================================================  ===============  =======
+sustained workload     one 40,960-byte frame of generated text (words, numbers,  3.28             134,312
                        repeated records, byte runs and a few random bytes) with
                        the candidates of a hash-chain match finder of depth 32
                        and offsets and lengths up to 4,095, at
                        ``BLOCK_SEGMENTS = 4``
-back-to-back frames    eight 4,096-byte frames of such text, each sent right     3.10
+back-to-back frames    eight 4,096-byte frames of such text, each sent right     3.10             101,437
                        after the one before, at ``BLOCK_SEGMENTS = 32``
-=====================  ========================================================  ===============
+=====================  ========================================================  ===============  =======
+
+The schedule fixes both counts to the cycle. In releases 1.1, 1.2 and 2.0
+the testbench starts both runs 2,000 ``clk`` cycles after the core reset, so
+that the count does not depend on how long the configuration over APB takes
+at a given ``clk`` period, and fails a run whose count differs from the
+table's by a cycle either way. Release 1.0's testbench starts them as soon
+as ``CTRL`` has been applied and checks only the bound of 4.00 cycles per
+byte; its workload took 134,409 cycles at 850 MHz.
 
 A position that a long candidate skips costs about two cycles in these
 conditions, against three for a settled one. Its byte is still counted into
