@@ -306,7 +306,7 @@ check-models:
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 	  rm -f $(VIEW_CHECKS)/model_ports_$$corner.tsv; \
 	  CHECK_CORNER=$$corner CHECK_MODEL=$(abspath $(MODEL_DIR))/bhujia_lzp_$$corner.lib $(VIEW_CHECK_ENV) \
-	    $(ORFS) run RUN_SCRIPT=scripts/check_model.tcl RUN_LOG_NAME_STEM=check_model_$$corner \
+	    CHECK_NO_PATH='$(MODEL_NO_PATH)' $(ORFS) run RUN_SCRIPT=scripts/check_model.tcl RUN_LOG_NAME_STEM=check_model_$$corner \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > $(VIEW_CHECKS)/check_model_$$corner.log 2>&1 \
 	    || failed=$$((failed + 1)); \
 	  grep -E '^(Model|Mean|pass |fail |Error|\[ERROR)' $(VIEW_CHECKS)/check_model_$$corner.log; \

@@ -39,6 +39,11 @@ LP_CHECKS = check check-views capture-paths extest-paths check-mode-models check
 LP_EXTRA_CHECKS = lockstep lp-cell-power
 LP_FRAMES_MAX = 3.16
 
+# Two scan chains begin on SRAM test bypass registers, whose gates open only in test mode, so their scan inputs
+# have no setup or hold check in the functional model, as in flat timing of the routed block. The model check
+# requires exactly these two to have none. The chain description (doc/generated/1.2/chains.txt) names the chains.
+LP_MODEL_NO_PATH = scan_in[9] scan_in[11]
+
 # The metal-only trial moves two bits that read 0 in version 2 and the manufacturer code
 LP_METAL_BITS = version 0 high manufacturer 0 high
 

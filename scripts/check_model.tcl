@@ -18,6 +18,13 @@ if { [info exists ::env(CHECK_UNTIMED)] } {
 set tied {m_seq_tkeep*}
 set setup_only {{reset in}}
 
+# Name the inputs that the release's settings give no path in this mode, such as a scan input whose chain begins on
+# a register that the mode's case analysis leaves unclocked. Each must have no check at all through the model.
+set no_path {}
+if { [info exists ::env(CHECK_NO_PATH)] } {
+  set no_path $::env(CHECK_NO_PATH)
+}
+
 # Read the ports that the netlist view declares
 puts "Model check at $corner: $model"
 set bits [port_bits [netlist_ports $::env(CHECK_NETLIST)]]
@@ -103,8 +110,17 @@ top_constraints $::env(CHECK_SDC) $latencies
 set slacks [port_slacks $bits]
 write_port_slacks $slacks $work/model_ports_$corner.tsv
 set unchecked {}
+set listed {}
 foreach row $slacks {
   lassign $row name group setup hold
+  if { $name in $no_path } {
+    if { [join [lrange $row 2 end] ""] != "" } {
+      fail "$name is listed without a path in this mode, but the model times it"
+    } else {
+      lappend listed $name
+    }
+    continue
+  }
   if { $group in $untimed } {
     continue
   }
@@ -125,6 +141,14 @@ foreach row $slacks {
 }
 if { [llength $unchecked] } {
   fail "[llength $unchecked] port checks have no path through the model, such as [lindex $unchecked 0]"
+}
+foreach name $no_path {
+  if { [lsearch -exact [lmap row $slacks { lindex $row 0 }] $name] < 0 } {
+    fail "$name is listed without a path in this mode, but is no port of the netlist"
+  }
+}
+if { [llength $listed] } {
+  pass "[llength $listed] inputs have no path through the model, as the release's settings give: [join $listed {, }]"
 }
 
 # Judge the worst slack of each port group

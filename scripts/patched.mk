@@ -18,6 +18,7 @@
 #   NAME_CHECKS           the release's own checks, run on the patched build as prefix-CHECK
 #   NAME_EXTRA_CHECKS     further make targets of the project's own checks on the build
 #   NAME_METAL_BITS       identification bits that the metal-only trial moves, as field, bit and level triples
+#   NAME_MODEL_NO_PATH    inputs that have no timing check in the functional model, which its check then requires
 
 define patched_build
 $(1)_SRC = $$($(1)_BUILD)/src
@@ -47,7 +48,8 @@ $(1)_MAKE = $$(MAKE) --no-print-directory BUILD=$$($(1)_BUILD) SDC=$$($(1)_SDC) 
   RTL="$$$$(python3 eco/design.py --files $$($(1)_DESIGN))" FLOW_SETTINGS='$$($(1)_SETTINGS)' \
   FLOORPLAN_FILES='$$(FLOORPLAN_FILES) $$($(1)_FLOW_FILES)' PLACE_FILES='$$(PLACE_FILES) $$($(1)_FLOW_FILES)' \
   CHAINS=$$($(1)_DOC)/chains.txt BIST_MAP=$$($(1)_DOC)/bist.txt BIST_RTL=$$($(1)_SRC)/rtl \
-  CHECK_ARGS='--max-utilization $$($(1)_MAX_UTILIZATION)' TEST_DIR=$$($(1)_SRC)/tests GATE_WORK=$$($(1)_BUILD)/gls
+  CHECK_ARGS='--max-utilization $$($(1)_MAX_UTILIZATION)' TEST_DIR=$$($(1)_SRC)/tests GATE_WORK=$$($(1)_BUILD)/gls \
+  MODEL_NO_PATH='$$($(1)_MODEL_NO_PATH)'
 
 $(2)-synth: $$($(1)_DESIGN)
 	$$($(1)_MAKE) synth
