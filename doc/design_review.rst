@@ -717,3 +717,43 @@ passes on the repaired RTL of all three releases.
      - ``make capture-sim`` on each release's routed netlist: both edges
        change scan flops, no flop takes an unknown at either edge, and a
        slow-to-rise site on the code count is seen only at speed.
+
+Checks of the repaired releases
+-------------------------------
+
+These weaknesses were found in the checks of the repaired releases: one by a
+mutant of release 1.2's draw that the bench missed, one by a model check that
+failed on a correct model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-48
+     - minor
+     - Release 1.2's bench passed with the parse's age guard half removed
+       (``head_age[0]`` stuck at 1): the parse then settled a frame's first
+       position or a jump's landing a cycle early, with the same sequences.
+       The throughput runs measured cycles per byte only, and their counts
+       varied with the ``clk`` period through the configuration's ``pclk``
+       time.
+     - The throughput runs start 2,000 ``clk`` cycles after the core reset,
+       and each fails on a count that differs from the specification's table
+       by a cycle either way (Bhujia-LZP specification, Throughput).
+     - ``workload`` and ``frames4k`` fail on that mutant (134,302 and 101,430
+       cycles), and the counts are the same from 1.0 to 2.0 ns.
+   * - DR-49
+     - minor
+     - Release 1.2's functional model check failed on ``scan_in[9]`` and
+       ``scan_in[11]``, which have no setup or hold check, since their chains
+       begin on SRAM test bypass registers that are unclocked outside test
+       mode. Flat timing of the routed block has none either.
+     - A release lists the inputs that have no check in its functional model,
+       and the model check requires exactly those to have none.
+     - ``make lp-check-views`` passes; the model check failed with a timed
+       input or a name that is no port in the list.

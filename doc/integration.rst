@@ -451,9 +451,11 @@ high, so every register shifts, and in capture the gates follow their
 functional enables. At the capture edge a gate follows the enable that the
 launch edge left, and the paths into the gates' enables are timed at the core
 period as clock-gating checks. The SRAM wrappers' test bypass registers are clocked in
-scan test only, so ``scan_out[8]`` and ``scan_out[10]``, whose chains end on
-such registers, do not toggle in functional or BIST mode. Memory BIST runs
-as in release 1.1.
+scan test only. On release 1.2's layout chain 11 ends on such a register,
+so ``scan_out[11]`` does not toggle in functional or BIST mode, and chains 9
+and 11 begin on one, so the functional timing model has no setup or hold
+check at ``scan_in[9]`` and ``scan_in[11]``. Memory BIST runs as in release
+1.1.
 
 Estimates
 ---------

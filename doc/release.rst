@@ -381,12 +381,34 @@ observe:
 
 
 Release 1.2's RTL has other line numbers, so its draw differs. Its bench
-catches 24 of 30 mutants of the whole draw, under the 85% bar. Four
-survivors are of the classes above (bytes zeroed past the frame end, two
-bits of the length-24 match price, ``hold_valid`` in ``hold_go``). Two have
-no test that catches them and were not traced: ``lzp_parse.sv:1285``,
-``head_age[0]`` stuck at 1, and ``lzp_input.sv:647``, the lookahead's valid
-term stuck at 0. The gate mutants of release 1.2, a gate's scan enable
+catches 25 of 30 mutants of the whole draw, under the 85% bar, and the row
+stands in ``signoff/pending``. ``lzp_parse.sv:1285``, ``head_age[0]`` stuck
+at 1, lets the parse settle a frame's first position or a jump's landing a
+cycle early with the same sequences; the bench's schedule counts catch it
+(Bhujia-LZP specification, Throughput). The five survivors change no output
+under any input, and the check's prover left each undecided. Each was
+written by hand into a copy of the RTL, and the copy matched the unmutated
+RTL on every output in every cycle of the eleven cases of the lockstep run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no test catches it
+   * - ``lzp_input.sv:647``, the lookahead's valid term on a step stuck at 0
+     - the register is read only in the cycle after a step, where the parse's
+       age guard ignores it, and the next cycle loads it afresh
+   * - ``lzp_input.sv:661``, zeroing of bytes past the frame end
+     - the repeat compare masks every byte at or beyond its limit, which never exceeds the bytes available
+   * - ``lzp_lanes.sv:65``, one bit of the length-24 and one of the length-8
+       match price in the arm for sources four positions behind the head
+     - an arc is applied at most three positions behind the head, so that arm
+       is never selected
+   * - ``lzp_trace.sv:219``, ``hold_valid`` stuck at 1 in ``hold_go``
+     - it rewrites the last back-pointer with the same data at the same address
+
+The gate mutants of release 1.2, a gate's scan enable
 inverted and ``prep_long`` stuck at 0 in the early job strobe, are proved
 equivalent by the check, since they change only when a gated register is
 clocked, and the gate checks in the RTL fail the bench on each (planted
@@ -475,7 +497,8 @@ Release 1.2 adds these:
   enables inverted). The gate checks in the RTL fail the bench on each in
   the simulator, and the planted faults ``gate_scan_enable_inverted``,
   ``early_job_strobe_widened`` and ``gate_closed_in_reset`` keep them in
-  the sign-off. The row stands in ``signoff/pending``.
+  the sign-off. On the repaired RTL the check proves the two of the whole
+  draw equivalent.
 * Enable width. The gate checks catch a closed gate that passes an edge, a
   gate closed during reset, and a widened early job strobe. A widened
   enable elsewhere costs only power, which no check sees below the sign-off's
@@ -486,8 +509,12 @@ Release 1.2 adds these:
   and it leaves the version bits of the two identification reads out of the
   compare.
 * Test bypass. The SRAM wrappers' bypass registers are clocked only in scan
-  test, so ``scan_out[8]`` and ``scan_out[10]`` are constant in functional
-  and BIST modes.
+  test. On the layout of the repaired RTL, chain 11 ends on one, so
+  ``scan_out[11]`` is constant in functional and BIST modes, and chains 9
+  and 11 begin on one, so ``scan_in[9]`` and ``scan_in[11]`` have no setup or
+  hold check in the functional timing model. The model check requires exactly
+  these two inputs to have none (``LP_MODEL_NO_PATH``), so a new layout whose
+  chains begin elsewhere must name its own.
 * Trial. The trial's power table takes placement parasitics and a
   simulation without cell delays, so glitch power is left out. Sign-off's
   power check on the routed trial agreed within 0.3 mW in every part.
