@@ -15,7 +15,7 @@ bhujia_lzp,setup_slack_ns,0.061381
 bhujia_lzp,synth_cells,64613
 bhujia_lzp,timed_endpoints,87775
 bhujia_lzp,wire_length_um,768164
-bhujia_lzp_1g,bench_cycles,134380
+bhujia_lzp_1g,bench_cycles,134312
 bhujia_lzp_1g,bench_cycles_per_byte,3.28
 bhujia_lzp_1g,bench_frames4k_cycles_per_byte,3.1
 bhujia_lzp_1g,cell_area_um2,10495.9
@@ -26,12 +26,12 @@ bhujia_lzp_1g,exceptions,35
 bhujia_lzp_1g,hold_slack_ns,0.011737
 bhujia_lzp_1g,max_delays_ns,51
 bhujia_lzp_1g,period_ns,1
-bhujia_lzp_1g,power_mw,77.0748
+bhujia_lzp_1g,power_mw,77.0223
 bhujia_lzp_1g,setup_slack_ns,0.016991
 bhujia_lzp_1g,synth_cells,64727
 bhujia_lzp_1g,timed_endpoints,87711
 bhujia_lzp_1g,wire_length_um,727791
-bhujia_lzp_eco,bench_cycles,134410
+bhujia_lzp_eco,bench_cycles,134312
 bhujia_lzp_eco,bench_cycles_per_byte,3.28
 bhujia_lzp_eco,bench_frames4k_cycles_per_byte,3.1
 bhujia_lzp_eco,cell_area_um2,10350.7
@@ -42,7 +42,7 @@ bhujia_lzp_eco,exceptions,35
 bhujia_lzp_eco,hold_slack_ns,0.013351
 bhujia_lzp_eco,max_delays_ns,51.176
 bhujia_lzp_eco,period_ns,1.176
-bhujia_lzp_eco,power_mw,65.2221
+bhujia_lzp_eco,power_mw,65.1766
 bhujia_lzp_eco,setup_slack_ns,0.064603
 bhujia_lzp_eco,synth_cells,65294
 bhujia_lzp_eco,timed_endpoints,87719
