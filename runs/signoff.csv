@@ -47,7 +47,7 @@ bhujia_lzp_eco,setup_slack_ns,0.064603
 bhujia_lzp_eco,synth_cells,65294
 bhujia_lzp_eco,timed_endpoints,87719
 bhujia_lzp_eco,wire_length_um,659830
-bhujia_lzp_lp,bench_cycles,134410
+bhujia_lzp_lp,bench_cycles,134312
 bhujia_lzp_lp,bench_cycles_per_byte,3.28
 bhujia_lzp_lp,bench_frames4k_cycles_per_byte,3.1
 bhujia_lzp_lp,cell_area_um2,10644.8
@@ -58,7 +58,7 @@ bhujia_lzp_lp,exceptions,35
 bhujia_lzp_lp,hold_slack_ns,0.008546
 bhujia_lzp_lp,max_delays_ns,51.176
 bhujia_lzp_lp,period_ns,1.176
-bhujia_lzp_lp,power_mw,56.3879
+bhujia_lzp_lp,power_mw,56.3126
 bhujia_lzp_lp,setup_slack_ns,0.064267
 bhujia_lzp_lp,synth_cells,65343
 bhujia_lzp_lp,timed_endpoints,83601
