@@ -475,6 +475,7 @@ signoff-10:
 	$(MAKE) --no-print-directory gds views
 	@misses=""; \
 	signoff run signoff/bhujia_lzp.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || misses="$$misses signoff"; \
+	python3 scripts/signoff_verdict.py $(SIGNOFF_OUT)/report.json || misses="$$misses verdict"; \
 	for check in check check-views capture-paths extest-paths check-modes gate-checks; do \
 	  $(MAKE) --no-print-directory $$check || misses="$$misses $$check"; \
 	done; \

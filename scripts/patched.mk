@@ -137,6 +137,7 @@ $(2)-signoff:
 	$$(MAKE) --no-print-directory $(2)-views
 	@misses=""; \
 	signoff run $$($(1)_CONFIG) -j $$(SIGNOFF_CORES) $$(SIGNOFF_ARGS) --out $$($(1)_SIGNOFF_OUT) || misses="$$$$misses signoff"; \
+	python3 scripts/signoff_verdict.py $$($(1)_SIGNOFF_OUT)/report.json || misses="$$$$misses verdict"; \
 	$$(MAKE) --no-print-directory $(2)-frames || misses="$$$$misses frames"; \
 	python3 scripts/compare_pins.py views/bhujia_lzp.lef $$($(1)_BUILD)/views/bhujia_lzp.lef || misses="$$$$misses pins"; \
 	for check in $$($(1)_CHECKS); do \
