@@ -483,9 +483,9 @@ the RTL, and then the faults that release 1.2's own runs found in the flow.
        port on every edge of every case.
      - ``make lockstep`` in the CI test. The planted fault
        ``gate_misses_load_term`` (the input count state without its
-       end-count term) fails it on four of eight cases (edges, malformed,
+       end-count term) fails it on four of ten cases (edges, malformed,
        repeats, stalls), while the bench's workload still passes with
-       134,409 cycles.
+       the schedule's 134,312 cycles.
    * - P-3
      - minor
      - A power estimate that takes clock activity from the clock's definition

@@ -74,17 +74,17 @@ part                               trial, ungated  release 1.2    change
 =================================  ==============  =============  ======
 macros, their Liberty views        31.43           31.43          0.00
 macros, fixed workload figures     13.80           13.80          0.00
-registers                          10.47           3.45           -7.02
+registers                          10.47           3.43           -7.04
 clock gates                        0.00            0.08           +0.08
-clock tree                         5.10            2.91           -2.19
-other logic                        4.73            4.71           -0.02
-standard cells                     20.30           11.16          -9.14
-total                              65.53           56.39          -9.14
+clock tree                         5.10            2.90           -2.20
+other logic                        4.73            4.67           -0.06
+standard cells                     20.30           11.08          -9.22
+total                              65.53           56.31          -9.22
 =================================  ==============  =============  ======
 
 The trial is release 1.1's RTL before the repair, with version 2, in release
 1.2's flow, routed for this table only (``runs/lp-trial.rst``). The release
-1.2 column is its record run on the repaired RTL (``runs/repair-1.rst``), and
+1.2 column is its record run on the repaired RTL (``runs/repair-2.rst``), and
 release 1.1's record run on the same RTL read 65.2 mW. The limits are 60.0 mW
 in all and 14.5 mW of standard cells.
 
@@ -300,7 +300,7 @@ Release 1.1's layout of the repaired RTL keeps release 1.0's outline, pins
 and macro places, with the western back-pointer strip 1.728 um lower, and
 routes with no overflow after repair. Its record run read +64.6 ps of setup
 slack at the slow corner, +13.4 ps of hold slack at the fast corner, 65.2 mW
-on the workload and 1.55% of static drop (``runs/repair-1.rst``).
+on the workload and 1.55% of static drop (``runs/repair-2.rst``).
 
 Views
 ~~~~~
@@ -386,9 +386,10 @@ stands in ``signoff/pending``. ``lzp_parse.sv:1285``, ``head_age[0]`` stuck
 at 1, lets the parse settle a frame's first position or a jump's landing a
 cycle early with the same sequences; the bench's schedule counts catch it
 (Bhujia-LZP specification, Throughput). The five survivors change no output
-under any input, and the check's prover left each undecided. Each was
-written by hand into a copy of the RTL, and the copy matched the unmutated
-RTL on every output in every cycle of the eleven cases of the lockstep run:
+for the reasons in the table, and the check's prover left each undecided.
+Each was written by hand into a copy of the RTL, and the copy matched
+release 1.1's RTL, as the unmutated RTL does, on every output in every cycle
+of the ten cases of the lockstep run (``runs/repair-2.rst``):
 
 .. list-table::
    :header-rows: 1
