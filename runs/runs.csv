@@ -74,3 +74,7 @@ repair-lp-rtl,partial sign-off of release 1.2's RTL check alone after its pendin
 repair-eco-whole,whole sign-off of release 1.1 on the files of 0fc9778 (SIGNOFF PASS; 31 passed),64.6,0.0,13.4,0,0,10350.7,54,74282
 repair-grade-whole,whole sign-off of release 2.0 on the files of 0fc9778 (SIGNOFF PASS; 31 passed),17.0,0.0,11.7,0,0,10495.9,54,75387
 repair-ci,make test on a clean clone of 6f62cbc (11 passed; 1793 s at 3 cores beside three sign-offs) and its release steps again on 95abe60 (4 passed),,,,,,,,
+repair2-eco,record sign-off of release 1.1 at d949ef4 with the schedule counts (SIGNOFF PASS; 30 passed; every own check passed),64.6,0.0,13.4,0,0,10350.7,54,74282
+repair2-grade,record sign-off of release 2.0 at d949ef4 with the schedule counts (SIGNOFF PASS; 30 passed; every own check passed),17.0,0.0,11.7,0,0,10495.9,54,75387
+repair2-lp,record sign-off of release 1.2 at d949ef4 with the schedule counts (SIGNOFF OPEN; 29 passed; mutants 25 of 30 open; every own check passed),64.3,0.0,8.5,0,0,10645.0,55,77304
+repair2-ci,make test on a clean clone of fc090db with an empty HOME (11 passed; 625 s),,,,,,,,
