@@ -150,3 +150,36 @@ sign-off command returns success on an open run. The sign-off targets now
 read the verdict from the run's report and count anything but PASS as a
 miss (``scripts/signoff_verdict.py``, which failed on release 1.2's report,
 on a missing report and on one without a verdict).
+
+Release runs
+------------
+
+``make eco-release`` and ``make grade-release`` with
+``SIGNOFF_ARGS=--release`` and ``SIGNOFF_CORES=5``, each on its own clean
+clone of commit ``fc090db`` with an empty build folder, side by side: a clean
+rebuild of the layout from RTL, the whole sign-off under the release bars,
+and every own check of the release.
+
+========================================  ===============  ===============
+figure                                    1.1              2.0
+========================================  ===============  ===============
+verdict                                   SIGNOFF PASS     SIGNOFF PASS
+checks passed                             31               31
+setup slack, slow, func and bist          +64.6 ps         +17.0 ps
+hold slack, fast, every mode              +13.4 ps         +11.7 ps
+power on the workload, typical            65.18 mW         77.02 mW
+static drop                               1.55%            1.81%
+coverage, lines and branches              97.8%, 96.7%     97.8%, 96.7%
+mutants, all and control                  26 of 30,        26 of 30,
+                                          17 of 20         17 of 20
+planted faults, items passed              5 of 5           10 of 10
+workload cycles                           134,312          134,312
+placed cells                              74,282           75,387
+own checks                                all passed       all passed
+time, layout to last own check            about 105 min    about 107 min
+========================================  ===============  ===============
+
+Every figure equals the record run's, and the record check passed (18 of
+18). Release 1.2 has no release run, since its pending row fails the
+release bars.
+

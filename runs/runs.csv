@@ -78,3 +78,5 @@ repair2-eco,record sign-off of release 1.1 at d949ef4 with the schedule counts (
 repair2-grade,record sign-off of release 2.0 at d949ef4 with the schedule counts (SIGNOFF PASS; 30 passed; every own check passed),17.0,0.0,11.7,0,0,10495.9,54,75387
 repair2-lp,record sign-off of release 1.2 at d949ef4 with the schedule counts (SIGNOFF OPEN; 29 passed; mutants 25 of 30 open; every own check passed),64.3,0.0,8.5,0,0,10645.0,55,77304
 repair2-ci,make test on a clean clone of fc090db with an empty HOME (11 passed; 625 s),,,,,,,,
+repair2-eco-release,release run of release 1.1 on a clean clone of fc090db: layout rebuilt and whole sign-off (SIGNOFF PASS; 31 passed; every own check passed),64.6,0.0,13.4,0,0,10350.7,54,74282
+repair2-grade-release,release run of release 2.0 on a clean clone of fc090db: layout rebuilt and whole sign-off (SIGNOFF PASS; 31 passed; every own check passed),17.0,0.0,11.7,0,0,10495.9,54,75387
