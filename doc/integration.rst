@@ -360,7 +360,7 @@ IDCODE                     ``0x14C5A001``: part ``0x4C5A``,     ``0x04C5B001``: 
 APB ID register            ``0x4C5A0101``                       ``0x4C5A0200``
 outline, pins, supplies    release 1.0's                        unchanged: every pin where release
                                                                 1.0's abstract has it
-power on the workload      65.2 mW                              77.1 mW
+power on the workload      65.2 mW                              77.0 mW
 static drop                1.55%                                1.81%
 spare cells                720 in 36 groups                     720 in 36 groups
 =========================  ===================================  ===================================
@@ -426,8 +426,8 @@ IDCODE                     ``0x14C5A001``: part ``0x4C5A``,     ``0x24C5A001``: 
 APB ID register            ``0x4C5A0101``                       ``0x4C5A0102``
 outline, pins, supplies    release 1.0's                        unchanged: every pin where release
                                                                 1.0's abstract has it
-power on the workload      65.2 mW                              56.39 mW
-standard-cell power        not measured                         11.16 mW
+power on the workload      65.2 mW                              56.31 mW
+standard-cell power        not measured                         11.08 mW
 static drop                1.55%                                1.48%
 spare cells                720 in 36 groups                     720 in 36 groups
 =========================  ===================================  ===================================

@@ -14,9 +14,11 @@ The RTL of all three carries the repairs of seven faults that were found
 after their first hand-off (Bhujia-LZP design review, Repairs of releases
 1.1, 1.2 and 2.0), and each was laid out again from it. The record runs of the three layouts are
 ``make eco-signoff``, ``make lp-signoff`` and ``make grade-signoff`` with
-``SIGNOFF_ARGS=--record`` at commit ``175b3b1`` (``runs/repair-1.rst``), and
-the README's table gives their figures. None of the repaired releases has a
-release run yet.
+``SIGNOFF_ARGS=--record`` at commit ``d949ef4`` (``runs/repair-2.rst``), and
+the README's table gives their figures. Releases 1.1 and 2.0 passed their
+release runs, ``make eco-release`` and ``make grade-release`` with
+``SIGNOFF_ARGS=--release`` at commit ``fc090db``, with the same figures.
+Release 1.2 has none, since its mutant draw is open.
 
 Release 1.0 stays as released at commit ``adb9177``
 (``runs/release-1.0.rst``). Its RTL and bench are unchanged, and its layout
@@ -167,7 +169,7 @@ Known limitations
   flow's own repair in shift mode reached every gated register in this
   layout, which was checked once on the tree's database and is not checked
   by a script.
-* Release 1.2 has no release run yet (see the README's open items).
+* Release 1.2 has no release run (see the README's open items).
 
 Release 2.0
 -----------

@@ -29,8 +29,8 @@ layouts of each release are in `runs/`.
 | global route after repair | no overflow | none | none | none |
 | `clk` insertion, slow corner | 350 ps | 249.3 ps | 297.9 ps | 239.1 ps |
 | `clk` skew, slow corner | 80 ps | 27.4 ps | 34.8 ps | 15.9 ps |
-| power on the workload, typical corner | 60.0 mW for 1.2 | 65.2 mW | 56.39 mW | 77.1 mW |
-| standard-cell power (registers, clock gates, clock tree, other logic) | 14.5 mW for 1.2 | not measured | 11.16 mW | not measured |
+| power on the workload, typical corner | 60.0 mW for 1.2 | 65.2 mW | 56.31 mW | 77.0 mW |
+| standard-cell power (registers, clock gates, clock tree, other logic) | 14.5 mW for 1.2 | not measured | 11.08 mW | not measured |
 | static IR drop at workload power | 2.4% | 1.55% | 1.48% | 1.81% |
 | throughput, sustained workload | 3.35 cycles per byte (1.1: 4.0) | 3.28 | 3.28 | 3.28 |
 | throughput, back-to-back 4 KiB frames | 3.16 cycles per byte (1.1: 4.0) | 3.10 | 3.10 | 3.10 |
@@ -41,7 +41,7 @@ layouts of each release are in `runs/`.
 | scan shift, at-speed capture, BIST through the TAP on the routed netlist | pass | PASS | PASS | PASS |
 | metal-only change of two identification bits | every other cell and wire kept | PASS | PASS | PASS |
 | coverage, lines and branches | 90% | 97.8%, 96.7% | 97.5%, 95.6% | 97.8%, 96.7% |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 26, 17 | 24 (open), 17 | 26, 17 |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 26, 17 | 25 (open), 17 | 26, 17 |
 | DRC, LVS, routing | clean | clean | clean | clean |
 | IDCODE, APB ID | | `0x14C5A001`, `0x4C5A0101` | `0x24C5A001`, `0x4C5A0102` | `0x04C5B001`, `0x4C5A0200` |
 
@@ -56,10 +56,12 @@ testbench's `workload` and `frames4k` cases (`model/gen_cases.py`).
 
 Every column comes from its release's layout of the repaired RTL and its
 record run, `make eco-signoff`, `make lp-signoff` and `make grade-signoff`
-with `SIGNOFF_ARGS=--record` at commit `175b3b1`, which also ran every own
-check of the release on the same layout (`runs/repair-1.rst`). The
-standard-cell power is `make lp-cell-power` on release 1.2's run, and the
-same-outputs row is `make lockstep`.
+with `SIGNOFF_ARGS=--record` at commit `d949ef4`, which also ran every own
+check of the release on the same layout (`runs/repair-2.rst`; the layouts
+and the clock tree figures are those of `runs/repair-1.rst`). Both
+throughput runs start 2,000 `clk` cycles after the core reset and take
+134,312 and 101,437 cycles. The standard-cell power is `make lp-cell-power`
+on release 1.2's run, and the same-outputs row is `make lockstep`.
 
 ## Status
 
@@ -70,30 +72,28 @@ and its RTL, bench and layout are unchanged (`doc/release.rst`).
 after their first hand-off (Bhujia-LZP design review, DR-40 to DR-46), and
 capture their scan patterns at speed by launch on capture (DR-47). Each was
 laid out again from the repaired RTL, and release 1.1 is now a new layout in
-place of its earlier ECO on release 1.0's database. Their record runs passed every timing, power,
-layout and bench check. Releases 1.1 and 2.0 failed only the planted faults
-that run the bench, because a fault's copy of the project left out their
-copy's case files. With those files named, the faults check passed alone (3
-of 3, 7 of 7), and whole runs on the files of commit `0fc9778` ended in
-**SIGNOFF PASS** for release 1.1 (31 passed) and release 2.0 (31 passed),
-the record included. Release 1.2 is open: its bench catches 24 of 30 mutants of its
-draw, under the 85% bar, and its functional timing model fails one own check.
+place of its earlier ECO on release 1.0's database. Their record runs at
+commit `d949ef4` ended in **SIGNOFF PASS** for release 1.1 and release 2.0
+(30 passed each), with every own check passed. Their release runs, `make
+eco-release` and `make grade-release` with `SIGNOFF_ARGS=--release` on clean
+clones of commit `fc090db`, rebuilt each layout and ended in **SIGNOFF
+PASS** (31 passed each, the record included) with the same figures and every
+own check passed: **releases 1.1 and 2.0 are signed off** under the release
+bars.
+Release 1.2 is open on one check only: its bench catches 25 of 30 mutants
+of its draw, under the 85% bar. Its other 29 checks and every own check
+passed. Each of the five survivors, written into a copy of the RTL, matched
+the unmutated RTL on every output in every cycle of the lockstep cases, and
+the release notes give for each the reason that it changes no output.
 
 Open items:
 
-* Release 1.2's mutant draw: 24 of 30 caught. Four survivors are of the
-  classes that the release notes list as known weaknesses, and two
-  (`head_age[0]` stuck at 1 in the parse, the lookahead's valid term in the
-  input stage) have no test that catches them yet. The row stands in
-  `signoff/pending`.
-* Release 1.2's functional timing model has no setup or hold arc for
-  `scan_in[9]` and `scan_in[11]`, whose chains begin on SRAM test bypass
-  registers that are not clocked in functional mode, so the model check of
-  `make lp-check-views` fails on those four port checks. Sign-off's
-  constraint checks pass.
-* No release run of the repaired releases (`make signoff
-  SIGNOFF_ARGS=--release`) has been made, and release 1.2 has had no whole
-  sign-off run since its record run.
+* Release 1.2's mutant draw: 25 of 30 caught. The five survivors changed
+  no output in lockstep, and by the reasons in the release notes none can;
+  sign-off's prover left each undecided, so the bar stays unmet. The row
+  stands in `signoff/pending`.
+* Release 1.2 has no release run: with its pending row it cannot pass the
+  release bars, and it is not signed off.
 * Every figure that involves the SRAMs rests on the fakeram views, which have
   one typical Liberty corner and no layout. Macro power counts a disabled
   cycle like an enabled one, so release 1.2 leaves the macros' clocks
