@@ -134,7 +134,9 @@ same commit, one part each (`make signoff-10`, `make eco-release`, `make
 grade-release`, `make lp-release`, each with `SIGNOFF_ARGS=--release`), and
 recorded together. A patched release's layout takes about 12 minutes on 8
 cores, and the three record runs of `runs/repair-1.rst`, side by side at 5
-cores each, took about an hour each with their own checks.
+cores each, took about an hour each with their own checks. The release runs
+of releases 1.1 and 2.0 (`runs/repair-2.rst`), side by side at 5 cores each,
+took about 105 minutes each from an empty build folder.
 
 ## Documents
 
