@@ -669,9 +669,9 @@ passes on the repaired RTL of all three releases.
      - STATUS bit 1 read idle, and the BIST engine took a start, while the
        sequences of a frame still waited for the output. March C- then
        overwrote the back-pointers that the walk had still to read.
-     - The parser is busy from a frame's first byte until its last sequence
-       has been sent, for STATUS bit 1, CYCLES, the CTRL take and the BIST
-       start alike.
+     - STATUS bit 1, CYCLES, the CTRL take and the BIST start use one busy
+       term, which lasts until the frame's last sequence has been sent and
+       counted (Bhujia-LZP interface, APB registers).
      - ``bist_walk`` in ``tap_bist``: STATUS read idle with 75 sequences to
        send.
    * - DR-44

@@ -269,8 +269,9 @@ BIST_STATUS scanned every 0.8 us, done was read 25.5 us after the start.
 
 BIST_STATUS reads zero from a start until that run is done, and its fail bits
 hold until the next start. The engine takes a start only while the parser is
-idle, that is, with no frame taken whose last sequence has not been sent. A
-start that it does not take leaves BIST_STATUS at zero. A ``trst_n`` after
+idle, which it is at most 256 ``clk`` cycles after the last sequence of the
+frames taken has been sent (Bhujia-LZP interface, APB registers). A start
+that it does not take leaves BIST_STATUS at zero. A ``trst_n`` after
 the start does not stop the test, and BIST_STATUS reads its result once it
 is done.
 

@@ -90,7 +90,8 @@ other slot with offset 0, an offset larger than ``q``, or a length of 1 or 2
 is emptied and counted in ``BAD_SLOTS`` when its position settles. The two
 inputs are independent. The parser never waits for a candidate beat ahead of
 its byte, and accepts beats of either input ahead of the other within its
-buffers (252 candidate beats, and the byte lookahead).
+buffers (251 candidate beats, counted from the beat of the position being
+parsed, and the byte lookahead).
 
 Sequence output
 ---------------
@@ -146,10 +147,14 @@ address    name         kind  reset       contents
 0x024      CYCLES       RO    0           core cycles with the parser busy
 =========  ===========  ====  ==========  ==================================================
 
-Bits that the table does not list read 0. The parser is busy from a frame's
-first byte until its last sequence has been sent, and idle otherwise. STATUS
-bit 1, CYCLES, the application of CTRL and the start of memory BIST all use
-this one definition.
+Bits that the table does not list read 0. The parser is busy from four
+``clk`` cycles after a frame's first byte is taken until its last sequence
+has been sent and the frame's sequence codes and clipped candidates have been
+counted, at most 256 ``clk`` cycles later, and idle otherwise. The codes of a
+frame may wait while the code histogram is cleared for the frame before, and
+CLIPPED takes one clipped candidate a cycle. STATUS bit 1, CYCLES, the
+application of CTRL and the start of memory BIST all use this one
+definition.
 
 The ID version is 1 in release 1.1. It was 0 in release 1.0, whose ID read
 ``0x4C5A0100``.
@@ -273,7 +278,9 @@ stays high after ``presetn`` until ``clk`` runs.
        its configuration. STATUS bit 1 may read 0, busy, for up to four
        ``pclk`` cycles after the release, also with the parser idle.
    * - ``trst_n``
-     - The TAP returns to Test-Logic-Reset with IDCODE selected. A BIST
+     - The TAP returns to Test-Logic-Reset with IDCODE selected. A
+       ``trst_n`` after the rising edge of ``tck`` that enters Update-DR of
+       BIST_CTRL leaves that update to take effect at the falling edge. A BIST
        start that has passed Update-DR runs to its end, and BIST_STATUS
        reads zero until it is done, since BIST_CTRL and the start are
        cleared by ``rst_n``, not by ``trst_n``. The core and APB are

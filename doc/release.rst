@@ -246,9 +246,9 @@ review, Release 1.1, and Repairs of releases 1.1, 1.2 and 2.0).
 * ``rst_n`` and ``presetn`` may be released in either order. ``presetn``
   clears the ``clk`` ends of the CTRL and snapshot handshakes at a ``clk``
   edge, and a core reset leaves the counter registers at the last snapshot.
-* The parser is busy from a frame's first byte until its last sequence has
-  been sent, for STATUS bit 1, CYCLES, the application of CTRL and the BIST
-  start alike.
+* STATUS bit 1, CYCLES, the application of CTRL and the BIST start use one
+  definition of busy, which lasts until a frame's last sequence has been sent
+  and counted (Bhujia-LZP interface, APB registers).
 * The TAP updates the instruction and BIST_CTRL on the falling edge of
   ``tck``, and a BIST start that has passed Update-DR runs through a
   ``trst_n``.
@@ -432,12 +432,6 @@ Other weaknesses, not mended:
   TAP capture of BIST_CTRL or BIST_STATUS in that ``tck`` cycle may read
   them partly cleared. ``tap_tdo`` drives 0 outside the shift states rather
   than being left inactive.
-* TAP update. A BIST_CTRL update still takes effect at the falling edge in
-  Update-DR when ``trst_n`` comes after the rising edge that entered
-  Update-DR, so that a start is never split.
-* Busy. STATUS bit 1 falls four ``clk`` cycles after a frame's first byte is
-  taken, since the input stage holds the byte that long before the parse
-  sees it.
 * Timing models. At ``rst_n`` the models read 137 to 207 ps more slack than
   flat timing, because they fold the reset synchronizer's clock insertion
   into a setup arc, so a reset budget must not be taken from them.
