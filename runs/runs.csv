@@ -81,3 +81,4 @@ repair2-ci,make test on a clean clone of fc090db with an empty HOME (11 passed; 
 repair2-eco-release,release run of release 1.1 on a clean clone of fc090db: layout rebuilt and whole sign-off (SIGNOFF PASS; 31 passed; every own check passed),64.6,0.0,13.4,0,0,10350.7,54,74282
 repair2-grade-release,release run of release 2.0 on a clean clone of fc090db: layout rebuilt and whole sign-off (SIGNOFF PASS; 31 passed; every own check passed),17.0,0.0,11.7,0,0,10495.9,54,75387
 repair2-ci2,make test on a clean clone of 872eebf with an empty HOME (11 passed; 1247 s on a machine just started),,,,,,,,
+repair2-ci3,make test on a clean clone of 7a3c817 with an empty HOME (11 passed; 1365 s),,,,,,,,
