@@ -60,7 +60,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_tap",
-      "+test=apb",
+      "+test=apb +case=literal_codes",
       "+test=tap_bist"
     ]
   },

@@ -485,6 +485,40 @@ def lane_frame():
     return frame(buffer, overrides)
 
 
+def literal_code_frame(seed, first_runs):
+    """Counts of long literal-length codes in the first block, then short matches priced by them.
+
+    Every match placed in the first block follows a literal run from first_runs, so that the block counts
+    those runs' codes. Each site of the second block holds 70 literals, a 3- or 4-byte match at one of
+    fourteen offsets, 30 literals and a 10-byte match. Where the short match ends, its arrival pays the
+    literal-length price of the 70-byte run before it, and the literals' arrival does not; the two differ
+    by less than the price that the first block's counts move code 25 (runs of 64 to 127) by, so that
+    those counts decide at several sites whether the short match is taken.
+    """
+    rng = random.Random(seed)
+    buffer = bytearray(text(rng, 8192))
+    overrides = {}
+    cursor = 200
+    for run in first_runs:
+        start = cursor
+        cursor = place(buffer, rng, cursor, [(0, run), (150, 8)], overrides)
+        for position in range(start, cursor - 8):
+            overrides[position] = []
+        cursor += 16
+    assert cursor < 4096
+    cursor = 4200
+    for length in (3, 4):
+        for number, offset in enumerate((24, 33, 48, 65, 96, 130, 190, 260, 380, 520, 760, 1030, 1500, 2100)):
+            start = cursor
+            cursor = place(buffer, rng, cursor, [(0, 70), (offset, length), (0, 30), (301 + 7 * number, 10)],
+                           overrides)
+            for position in range(start, cursor):
+                overrides.setdefault(position, [])
+            cursor += 4
+    assert cursor < 8192
+    return frame(buffer, overrides)
+
+
 def text_frames(seed, sizes):
     return [frame(text(random.Random(seed + number), size)) for number, size in enumerate(sizes)]
 
@@ -506,6 +540,8 @@ def build_cases():
         ("malformed", DEFAULT_BLOCK_SEGMENTS, 0, lambda: malformed_frames()
          + [frame_end_frame(size, 510 + number) for number, size in enumerate((4091, 4077, 4094, 160))]),
         ("small", DEFAULT_BLOCK_SEGMENTS, 0, lambda: text_frames(600, [300, 700])),
+        ("literal_codes", 1, 0, lambda: [literal_code_frame(720, range(64, 128, 4)),
+                                         literal_code_frame(721, range(128, 256, 8))]),
     ]
 
 

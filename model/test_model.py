@@ -142,6 +142,38 @@ class MalformedTest(unittest.TestCase):
             self.assertEqual(model.parse_frame(data, candidates), model.parse_frame(data, cleaned))
 
 
+class LiteralCodeTest(unittest.TestCase):
+    """The literal-code frames' second blocks depend on how the first block codes runs of 64 literals and more."""
+
+    @staticmethod
+    def shifted_code(run):
+        # Runs of 64 to 127 counted as code 26, longer runs as code 25
+        if run < 64:
+            return model.literal_length_code(run)[0]
+        return 26 if run < 128 else 25
+
+    def count_shifted(self, histograms, run, length, offset_value):
+        histograms.literal_lengths[self.shifted_code(run)] += 1
+        histograms.match_lengths[model.match_length_code(length)[0]] += 1
+        histograms.offsets[model.offset_code(offset_value)[0]] += 1
+
+    def test_counts_decide_the_parse(self):
+        counting = model.Histograms.count_sequence
+        for seed, runs in ((720, range(64, 128, 4)), (721, range(128, 256, 8))):
+            with self.subTest(first_run=runs[0]):
+                data, candidates = gen_cases.literal_code_frame(seed, runs)
+                beats = model.parse_frame(data, candidates, 1)
+                count_shifted = self.count_shifted
+                model.Histograms.count_sequence = lambda histograms, *fields: count_shifted(histograms, *fields)
+                try:
+                    shifted = model.parse_frame(data, candidates, 1)
+                finally:
+                    model.Histograms.count_sequence = counting
+                self.assertNotEqual(beats, shifted)
+                print(f"\nliteral-code frame from runs of {runs[0]}: {len(set(beats) - set(shifted))} of "
+                      f"{len(beats)} beats change with shifted codes", end="", flush=True)
+
+
 class CaseTest(unittest.TestCase):
     def test_cases(self):
         names = sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []
