@@ -267,8 +267,10 @@ review, Release 1.1, and Repairs of releases 1.1, 1.2 and 2.0).
 How it is built
 ~~~~~~~~~~~~~~~
 
-The RTL, tests, constraints and flow scripts of release 1.0 are unchanged,
-so ``make gds`` still rebuilds the database of 1.0. Release 1.1's RTL and
+The RTL, constraints and flow scripts of release 1.0 are unchanged, so
+``make gds`` still rebuilds the database of 1.0. Its bench has one case more,
+``literal_codes``, which the ``apb`` run of every release parses (Bhujia-LZP
+design review, DR-50). Release 1.1's RTL and
 test changes are the patches ``eco/rtl.patch`` and ``eco/tests.patch``,
 which the release's targets apply to a copy of the sources in
 ``build/eco/src``. Its layout is built in ``build/eco`` by the rules of a

@@ -82,3 +82,5 @@ repair2-eco-release,release run of release 1.1 on a clean clone of fc090db: layo
 repair2-grade-release,release run of release 2.0 on a clean clone of fc090db: layout rebuilt and whole sign-off (SIGNOFF PASS; 31 passed; every own check passed),17.0,0.0,11.7,0,0,10495.9,54,75387
 repair2-ci2,make test on a clean clone of 872eebf with an empty HOME (11 passed; 1247 s on a machine just started),,,,,,,,
 repair2-ci3,make test on a clean clone of 7a3c817 with an empty HOME (11 passed; 1365 s),,,,,,,,
+literal-codes-ci,make test on a clean clone of 3108711 with an empty HOME (11 passed; 1770 s),,,,,,,,
+literal-codes-fault,bench of releases 1.0; 1.1; 2.0 and 1.2 on a clean clone of 3108711 with the test for literal-length code 25 inverted (each 16 of 17 items; apb fails at beat 342),,,,,,,,

@@ -66,7 +66,9 @@ on release 1.2's run, and the same-outputs row is `make lockstep`.
 ## Status
 
 **Release 1.0 is signed off** under the release bars at commit `adb9177`,
-and its RTL, bench and layout are unchanged (`doc/release.rst`).
+and its RTL and layout are unchanged (`doc/release.rst`). Its bench has
+since gained the `literal_codes` case, which its `apb` run parses
+(Bhujia-LZP design review, DR-50).
 
 **Releases 1.1, 1.2 and 2.0 carry the repairs of seven RTL faults** found
 after their first hand-off (Bhujia-LZP design review, DR-40 to DR-46), and
