@@ -485,6 +485,10 @@ def lane_frame():
     return frame(buffer, overrides)
 
 
+# Seeds and first-block literal runs of the literal-code frames: code 25, then code 26
+LITERAL_CODE_FRAMES = ((720, range(64, 128, 4)), (721, range(128, 256, 8)))
+
+
 def literal_code_frame(seed, first_runs):
     """Counts of long literal-length codes in the first block, then short matches priced by them.
 
@@ -540,8 +544,7 @@ def build_cases():
         ("malformed", DEFAULT_BLOCK_SEGMENTS, 0, lambda: malformed_frames()
          + [frame_end_frame(size, 510 + number) for number, size in enumerate((4091, 4077, 4094, 160))]),
         ("small", DEFAULT_BLOCK_SEGMENTS, 0, lambda: text_frames(600, [300, 700])),
-        ("literal_codes", 1, 0, lambda: [literal_code_frame(720, range(64, 128, 4)),
-                                         literal_code_frame(721, range(128, 256, 8))]),
+        ("literal_codes", 1, 0, lambda: [literal_code_frame(*frame) for frame in LITERAL_CODE_FRAMES]),
     ]
 
 

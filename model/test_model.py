@@ -3,6 +3,7 @@
 import os
 import sys
 import unittest
+from unittest import mock
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -152,23 +153,21 @@ class LiteralCodeTest(unittest.TestCase):
             return model.literal_length_code(run)[0]
         return 26 if run < 128 else 25
 
-    def count_shifted(self, histograms, run, length, offset_value):
-        histograms.literal_lengths[self.shifted_code(run)] += 1
-        histograms.match_lengths[model.match_length_code(length)[0]] += 1
-        histograms.offsets[model.offset_code(offset_value)[0]] += 1
-
     def test_counts_decide_the_parse(self):
         counting = model.Histograms.count_sequence
-        for seed, runs in ((720, range(64, 128, 4)), (721, range(128, 256, 8))):
+
+        # Count as the model does, then move the literal length to its shifted code
+        def count_shifted(histograms, run, length, offset_value):
+            counting(histograms, run, length, offset_value)
+            histograms.literal_lengths[model.literal_length_code(run)[0]] -= 1
+            histograms.literal_lengths[self.shifted_code(run)] += 1
+
+        for seed, runs in gen_cases.LITERAL_CODE_FRAMES:
             with self.subTest(first_run=runs[0]):
                 data, candidates = gen_cases.literal_code_frame(seed, runs)
                 beats = model.parse_frame(data, candidates, 1)
-                count_shifted = self.count_shifted
-                model.Histograms.count_sequence = lambda histograms, *fields: count_shifted(histograms, *fields)
-                try:
+                with mock.patch.object(model.Histograms, "count_sequence", count_shifted):
                     shifted = model.parse_frame(data, candidates, 1)
-                finally:
-                    model.Histograms.count_sequence = counting
                 self.assertNotEqual(beats, shifted)
                 print(f"\nliteral-code frame from runs of {runs[0]}: {len(set(beats) - set(shifted))} of "
                       f"{len(beats)} beats change with shifted codes", end="", flush=True)

@@ -36,8 +36,9 @@ The model's self-test (``make test-model``) counts the sequences of each
 frame with the fault's codes and requires the beats to change. At
 ``3108711``:
 
-* first frame, runs of 64 to 124: 25 of 374 beats change;
-* second frame, runs of 128 to 248: 86 of 230 beats change.
+* first frame, runs of 64 to 124: 9 of its 374 beats are not among the
+  shifted parse's beats;
+* second frame, runs of 128 to 248: 9 of its 230 beats are not.
 
 On a copy of the test with first-block runs of 16 to 61, whose codes the
 fault leaves alone, the test failed, as it should.
