@@ -29,6 +29,25 @@ arrival does not. The two differ by less than the first block's counts move
 that price, so the counts decide at some sites whether the match is taken.
 Regenerating every case at ``3108711`` rewrote the other cases byte for byte.
 
+Where the case runs
+-------------------
+
+Three runs on working copies before ``3108711`` decided where the frames go:
+
+* With the frames appended to the ``edges`` case, sign-off's lock check
+  failed: 6 of 62 locked files changed, the ``edges`` case's. The frames went
+  into a case of their own, which the lock check passes.
+* With that case as a thirteenth run of release 1.0's bench (``+test=stalls
+  +case=literal_codes +seed=2``), the design check failed on ``bench/runs:
+  13 runs (at most 12)``; the bench passed 18 of 18 items, and with the fault
+  it failed that run alone at beat 342. Release 1.0's bench takes one test a
+  run, so the case went into the ``apb`` run, whose test already takes
+  ``+case=``.
+* The four-state simulator, run by hand on release 1.0's RTL with the
+  ``edges`` test, stopped on an unknown APB read of offset 008 at cycle 163,
+  with and without the fault. Sign-off runs release 1.0's bench in two
+  states, so every bench figure here comes from sign-off's bench check.
+
 Model
 -----
 
@@ -78,6 +97,10 @@ coverage (97.69% of lines, 96.54% of branches) and its mutant draw (26 of
 17 of 17 items each. The lockstep run of 1.1 against 1.2 takes every case
 and now has eleven; in ``literal_codes`` both sent 604 beats and
 matched on every output in each of the 59,232 cycles compared.
+
+The same run on a clean clone of ``9e01604``, after the model test was
+simplified, passed in 1,741 s with the same bench, coverage and mutant
+figures (row ``literal-codes-ci2``).
 
 Not run
 -------

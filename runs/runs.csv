@@ -84,3 +84,7 @@ repair2-ci2,make test on a clean clone of 872eebf with an empty HOME (11 passed;
 repair2-ci3,make test on a clean clone of 7a3c817 with an empty HOME (11 passed; 1365 s),,,,,,,,
 literal-codes-ci,make test on a clean clone of 3108711 with an empty HOME (11 passed; 1770 s),,,,,,,,
 literal-codes-fault,bench of releases 1.0; 1.1; 2.0 and 1.2 on a clean clone of 3108711 with the test for literal-length code 25 inverted (each 16 of 17 items; apb fails at beat 342),,,,,,,,
+literal-codes-edges,lock check of release 1.0 on a working copy with the frames appended to the edges case (lock FAIL: 6 of 62 locked files changed),,,,,,,,
+literal-codes-13th-run,lock; design and bench checks of release 1.0 on a working copy with the case as a thirteenth run (design FAIL: 13 runs; at most 12; bench 18 of 18; with the fault that run fails at beat 342),,,,,,,,
+literal-codes-4state,edges test of release 1.0 in the four-state simulator by hand (FAIL with and without the fault: unknown APB read of 008 at cycle 163),,,,,,,,
+literal-codes-ci2,make test on a clean clone of 9e01604 with an empty HOME (11 passed; 1741 s; release 1.0 mutants 26 of 30),,,,,,,,
