@@ -485,19 +485,22 @@ def lane_frame():
     return frame(buffer, overrides)
 
 
-# Seeds and first-block literal runs of the literal-code frames: code 25, then code 26
-LITERAL_CODE_FRAMES = ((720, range(64, 128, 4)), (721, range(128, 256, 8)))
+# Offsets of the short matches of a literal-code frame's second block
+SHORT_OFFSETS = (24, 33, 48, 65, 96, 130, 190, 260, 380, 520, 760, 1030, 1500, 2100)
+# Sites of the second block as (short offset, short length, offset of the 10-byte match)
+SHORT_SITES = tuple((offset, length, 301 + 7 * number) for length in (3, 4)
+                    for number, offset in enumerate(SHORT_OFFSETS))
 
 
-def literal_code_frame(seed, first_runs):
-    """Counts of long literal-length codes in the first block, then short matches priced by them.
+def literal_code_frame(seed, first_runs, site_run=70, sites=SHORT_SITES, tail=30):
+    """Counts of one long literal-length code in the first block, then short matches priced by them.
 
-    Every match placed in the first block follows a literal run from first_runs, so that the block counts
-    those runs' codes. Each site of the second block holds 70 literals, a 3- or 4-byte match at one of
-    fourteen offsets, 30 literals and a 10-byte match. Where the short match ends, its arrival pays the
-    literal-length price of the 70-byte run before it, and the literals' arrival does not; the two differ
-    by less than the price that the first block's counts move code 25 (runs of 64 to 127) by, so that
-    those counts decide at several sites whether the short match is taken.
+    Every match placed in the first block follows a literal run from first_runs, all of one code, so that
+    the block counts that code. Each site of the second block holds site_run literals of the same code, a
+    short match, tail literals and a 10-byte match. Where the short match ends, its arrival pays the
+    literal-length price of the run before it, and the literals' arrival does not; the frames below are
+    those whose parse changes when the first block's runs are counted under the next code, so that
+    the counts decide at one site at least whether the short match is taken.
     """
     rng = random.Random(seed)
     buffer = bytearray(text(rng, 8192))
@@ -511,16 +514,39 @@ def literal_code_frame(seed, first_runs):
         cursor += 16
     assert cursor < 4096
     cursor = 4200
-    for length in (3, 4):
-        for number, offset in enumerate((24, 33, 48, 65, 96, 130, 190, 260, 380, 520, 760, 1030, 1500, 2100)):
-            start = cursor
-            cursor = place(buffer, rng, cursor, [(0, 70), (offset, length), (0, 30), (301 + 7 * number, 10)],
-                           overrides)
-            for position in range(start, cursor):
-                overrides.setdefault(position, [])
-            cursor += 4
+    for offset, length, far in sites:
+        start = cursor
+        cursor = place(buffer, rng, cursor, [(0, site_run), (offset, length), (0, tail), (far, 10)], overrides)
+        for position in range(start, cursor):
+            overrides.setdefault(position, [])
+        cursor += 4
     assert cursor < 8192
     return frame(buffer, overrides)
+
+
+# Offsets of the short matches in the second blocks of the literal-code frames of codes 26 to 30
+SPREAD_OFFSETS = (9, 17, 33, 65, 130, 260, 520, 1030, 2050, 12, 24, 48, 96, 190, 380, 760, 1500)
+
+
+def spread_sites(count, first=0):
+    """Sites that step through the spread offsets and short lengths of 3 to 5, from site number first."""
+    return tuple((SPREAD_OFFSETS[number % len(SPREAD_OFFSETS)], 3 + (number // len(SPREAD_OFFSETS) + number) % 3,
+                  301 + 7 * (index % 14)) for index, number in enumerate(range(first, first + count)))
+
+
+# Arguments of the literal-code frames. The first block of each counts runs of one code: code 25 (64 to 124),
+# code 26 twice (128 to 248, then 128 to 240), then codes 27 to 30. The seeds and first sites were picked
+# among frames whose parse changes when a one-line fault in the trace unit's literal-length code moves
+# those counts; the model's self-test requires each such fault of codes 25 to 30 to change a frame.
+LITERAL_CODE_FRAMES = (
+    (720, range(64, 128, 4)),
+    (721, range(128, 256, 8)),
+    (736, range(128, 256, 16), 150, spread_sites(18)),
+    (748, range(256, 512, 32), 300, spread_sites(11)),
+    (756, range(512, 1024, 128), 600, spread_sites(6)),
+    (761, (1024, 1100, 1200), 1100, spread_sites(3)),
+    (771, (2100,), 2100, spread_sites(1, 1)),
+)
 
 
 def text_frames(seed, sizes):

@@ -144,33 +144,37 @@ class MalformedTest(unittest.TestCase):
 
 
 class LiteralCodeTest(unittest.TestCase):
-    """The literal-code frames' second blocks depend on how the first block codes runs of 64 literals and more."""
+    """Each one-line fault in the literal-length codes of runs of 64 to 4,095 changes a literal-code frame."""
 
     @staticmethod
-    def shifted_code(run):
-        # Runs of 64 to 127 counted as code 26, longer runs as code 25
-        if run < 64:
+    def faulty_code(code, run):
+        # The trace unit's test for code inverted: runs of that code are counted as the next code, longer
+        # runs as that code
+        if run < model.LITERAL_LENGTH_BASES[code]:
             return model.literal_length_code(run)[0]
-        return 26 if run < 128 else 25
+        return code + 1 if run < model.LITERAL_LENGTH_BASES[code + 1] else code
 
     def test_counts_decide_the_parse(self):
+        frames = [gen_cases.literal_code_frame(*frame) for frame in gen_cases.LITERAL_CODE_FRAMES]
+        parses = [model.parse_frame(data, candidates, 1) for data, candidates in frames]
         counting = model.Histograms.count_sequence
+        for code in range(25, 31):
+            # Count as the model does, then move the literal length to the fault's code
+            def count_faulty(histograms, run, length, offset_value, code=code):
+                counting(histograms, run, length, offset_value)
+                histograms.literal_lengths[model.literal_length_code(run)[0]] -= 1
+                histograms.literal_lengths[self.faulty_code(code, run)] += 1
 
-        # Count as the model does, then move the literal length to its shifted code
-        def count_shifted(histograms, run, length, offset_value):
-            counting(histograms, run, length, offset_value)
-            histograms.literal_lengths[model.literal_length_code(run)[0]] -= 1
-            histograms.literal_lengths[self.shifted_code(run)] += 1
-
-        for seed, runs in gen_cases.LITERAL_CODE_FRAMES:
-            with self.subTest(first_run=runs[0]):
-                data, candidates = gen_cases.literal_code_frame(seed, runs)
-                beats = model.parse_frame(data, candidates, 1)
-                with mock.patch.object(model.Histograms, "count_sequence", count_shifted):
-                    shifted = model.parse_frame(data, candidates, 1)
-                self.assertNotEqual(beats, shifted)
-                print(f"\nliteral-code frame from runs of {runs[0]}: {len(set(beats) - set(shifted))} of "
-                      f"{len(beats)} beats change with shifted codes", end="", flush=True)
+            with self.subTest(code=code):
+                changed = []
+                with mock.patch.object(model.Histograms, "count_sequence", count_faulty):
+                    for number, ((data, candidates), beats) in enumerate(zip(frames, parses)):
+                        faulty = model.parse_frame(data, candidates, 1)
+                        if faulty != beats:
+                            changed.append(f"frame {number} ({len(set(beats) - set(faulty))} of {len(beats)})")
+                self.assertTrue(changed, f"no literal-code frame changes with code {code} miscounted")
+                print(f"\nliteral-length code {code} miscounted: beats missing in " + ", ".join(changed), end="",
+                      flush=True)
 
 
 class CaseTest(unittest.TestCase):
