@@ -723,8 +723,8 @@ Checks of the repaired releases
 
 These weaknesses were found in the checks of the repaired releases: one by a
 mutant of release 1.2's draw that the bench missed, one by a model check that
-failed on a correct model, and one by a one-line fault in the trace unit that
-the bench of every release passed.
+failed on a correct model, and one by one-line faults in the trace unit's
+literal-length codes that the bench of every release passed.
 
 .. list-table::
    :header-rows: 1
@@ -761,19 +761,20 @@ the bench of every release passed.
    * - DR-50
      - minor
      - Every release's bench passed with the trace unit's test for
-       literal-length code 25 inverted (``lzp_trace.sv`` line 59 in release
-       1.0), which counts runs of 64 to 127 literals as code 26 and longer
-       runs as code 25. No case had a block whose matches follow literal runs
-       of 64 or more, then a block of the same frame whose parse turns on the
-       prices of those codes. The ``history`` case has such runs, but in its
-       one block.
-     - The ``literal_codes`` case: two frames of two blocks at
-       ``BLOCK_SEGMENTS`` 1. The first block of each counts runs of one long
-       code (64 to 124, then 128 to 248), and the second takes a 3- or 4-byte
-       match after 70 literals only where the count of code 25 makes it
-       cheaper than its literals. The ``apb`` run of every release parses it
-       in place of ``repeats``, which keeps its own run.
-     - ``apb`` fails on that fault in releases 1.0, 1.1, 1.2 and 2.0, first
-       mismatch at beat 342 (frame 0, segment 1), and the other runs pass; the
-       model's self-test requires both frames to change under the shifted
-       codes.
+       literal-length code 25, 27, 28, 29 or 30 inverted (``lzp_trace.sv``
+       lines 59, 63, 65, 67 and 69 in release 1.0). Each such fault counts
+       the runs of its code as the next code and longer runs as its code. No
+       case had a block whose matches follow literal runs of those codes,
+       then a block of the same frame whose parse turns on their prices. The
+       ``history`` case has long runs, but in its one block.
+     - The ``literal_codes`` case: seven frames of two blocks at
+       ``BLOCK_SEGMENTS`` 1. The first block of each counts runs of one code
+       from 25 to 30, code 26 in two frames. The second takes a 3- to 5-byte
+       match after a run of that code (of code 25 in the first two frames)
+       only where the first block's count makes the match cheaper than its
+       literals. The ``apb`` run of every release parses the case in place
+       of ``repeats``, which keeps its own run.
+     - With each test of codes 25 to 30 inverted alone, ``apb`` fails in
+       releases 1.0, 1.1, 1.2 and 2.0, and so does ``edges`` with the test
+       of code 26; the other runs pass. The model's self-test requires each
+       of those faults to change the parse of a frame of the case.

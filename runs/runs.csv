@@ -88,3 +88,7 @@ literal-codes-edges,lock check of release 1.0 on a working copy with the frames 
 literal-codes-13th-run,lock; design and bench checks of release 1.0 on a working copy with the case as a thirteenth run (design FAIL: 13 runs; at most 12; bench 18 of 18; with the fault that run fails at beat 342),,,,,,,,
 literal-codes-4state,edges test of release 1.0 in the four-state simulator by hand (FAIL with and without the fault: unknown APB read of 008 at cycle 163),,,,,,,,
 literal-codes-ci2,make test on a clean clone of 9e01604 with an empty HOME (11 passed; 1741 s; release 1.0 mutants 26 of 30),,,,,,,,
+literal-codes-2-fault,bench of releases 1.0; 1.1; 2.0 and 1.2 on clean clones of 44c4541 with the test for literal-length code 27; 28; 29 or 30 inverted alone (each 16 of 17 items; apb fails at beats 1092; 1273; 1418 and 1782),,,,,,,,
+literal-codes-2-fault-25-26,bench of releases 1.0; 1.1; 2.0 and 1.2 on clean clones of 44c4541 with the test for literal-length code 25 or 26 inverted alone (code 25: 16 of 17 items; apb at beat 342; code 26: 15 of 17; apb at beat 905 and edges at beat 5605),,,,,,,,
+literal-codes-2-ci,make test on a clean clone of 44c4541 with an empty HOME (11 passed; 1821 s; release 1.0 mutants 26 of 30),,,,,,,,
+literal-codes-2-fault-0-24,bench of releases 1.0; 1.1; 2.0 and 1.2 on clean clones of 44c4541 with the test for literal-length codes 0-15; 16-19; 20-21; 22-23 or 24 inverted alone (each fails workload; apb and one to four other runs),,,,,,,,
