@@ -492,15 +492,14 @@ SHORT_SITES = tuple((offset, length, 301 + 7 * number) for length in (3, 4)
                     for number, offset in enumerate(SHORT_OFFSETS))
 
 
-def literal_code_frame(seed, first_runs, site_run=70, sites=SHORT_SITES, tail=30):
+def literal_code_frame(seed, first_runs, site_run=70, sites=SHORT_SITES):
     """Counts of one long literal-length code in the first block, then short matches priced by them.
 
     Every match placed in the first block follows a literal run from first_runs, all of one code, so that
-    the block counts that code. Each site of the second block holds site_run literals of the same code, a
-    short match, tail literals and a 10-byte match. Where the short match ends, its arrival pays the
-    literal-length price of the run before it, and the literals' arrival does not; the frames below are
-    those whose parse changes when the first block's runs are counted under the next code, so that
-    the counts decide at one site at least whether the short match is taken.
+    the block counts that code. Each site of the second block holds site_run literals, a short match, 30
+    literals and a 10-byte match. Where the short match ends, its arrival pays the literal-length price of
+    the run before it, and the literals' arrival does not, so that the first block's counts can decide
+    whether the short match is taken.
     """
     rng = random.Random(seed)
     buffer = bytearray(text(rng, 8192))
@@ -516,7 +515,7 @@ def literal_code_frame(seed, first_runs, site_run=70, sites=SHORT_SITES, tail=30
     cursor = 4200
     for offset, length, far in sites:
         start = cursor
-        cursor = place(buffer, rng, cursor, [(0, site_run), (offset, length), (0, tail), (far, 10)], overrides)
+        cursor = place(buffer, rng, cursor, [(0, site_run), (offset, length), (0, 30), (far, 10)], overrides)
         for position in range(start, cursor):
             overrides.setdefault(position, [])
         cursor += 4
