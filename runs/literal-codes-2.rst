@@ -135,7 +135,10 @@ coverage (97.69% of lines, 96.54% of branches) and its mutant draw (26 of
 30, 17 of 20 of control), the same figures as before the new frames. The
 benches of releases 1.1, 2.0 and 1.2 passed 17 of 17 items each. In the
 lockstep run of 1.1 against 1.2, ``literal_codes`` sent 1,796 beats from
-each and matched on every output in all 198,688 cycles compared.
+each and matched on every output in all 198,688 cycles compared. The same
+run on a clean clone of ``eab01aa``, which changes only the frame function's
+docstring and drops an unused parameter, passed in 1,578 s with the same
+bench, coverage and mutant figures (row ``literal-codes-2-ci2``).
 
 Not run
 -------
