@@ -487,9 +487,8 @@ def lane_frame():
 
 # Offsets of the short matches of a literal-code frame's second block
 SHORT_OFFSETS = (24, 33, 48, 65, 96, 130, 190, 260, 380, 520, 760, 1030, 1500, 2100)
-# Sites of the second block as (short offset, short length, offset of the 10-byte match)
-SHORT_SITES = tuple((offset, length, 301 + 7 * number) for length in (3, 4)
-                    for number, offset in enumerate(SHORT_OFFSETS))
+# Sites of the second block as (short offset, short length)
+SHORT_SITES = tuple((offset, length) for length in (3, 4) for offset in SHORT_OFFSETS)
 
 
 def literal_code_frame(seed, first_runs, site_run=70, sites=SHORT_SITES):
@@ -497,9 +496,9 @@ def literal_code_frame(seed, first_runs, site_run=70, sites=SHORT_SITES):
 
     Every match placed in the first block follows a literal run from first_runs, all of one code, so that
     the block counts that code. Each site of the second block holds site_run literals, a short match, 30
-    literals and a 10-byte match. Where the short match ends, its arrival pays the literal-length price of
-    the run before it, and the literals' arrival does not, so that the first block's counts can decide
-    whether the short match is taken.
+    literals and a 10-byte match at one of fourteen offsets from 301, in turn. Where the short match ends,
+    its arrival pays the literal-length price of the run before it, and the literals' arrival does not, so
+    that the first block's counts can decide whether the short match is taken.
     """
     rng = random.Random(seed)
     buffer = bytearray(text(rng, 8192))
@@ -513,8 +512,9 @@ def literal_code_frame(seed, first_runs, site_run=70, sites=SHORT_SITES):
         cursor += 16
     assert cursor < 4096
     cursor = 4200
-    for offset, length, far in sites:
+    for number, (offset, length) in enumerate(sites):
         start = cursor
+        far = 301 + 7 * (number % 14)
         cursor = place(buffer, rng, cursor, [(0, site_run), (offset, length), (0, 30), (far, 10)], overrides)
         for position in range(start, cursor):
             overrides.setdefault(position, [])
@@ -529,8 +529,8 @@ SPREAD_OFFSETS = (9, 17, 33, 65, 130, 260, 520, 1030, 2050, 12, 24, 48, 96, 190,
 
 def spread_sites(count, first=0):
     """Sites that step through the spread offsets and short lengths of 3 to 5, from site number first."""
-    return tuple((SPREAD_OFFSETS[number % len(SPREAD_OFFSETS)], 3 + (number // len(SPREAD_OFFSETS) + number) % 3,
-                  301 + 7 * (index % 14)) for index, number in enumerate(range(first, first + count)))
+    return tuple((SPREAD_OFFSETS[number % len(SPREAD_OFFSETS)], 3 + (number // len(SPREAD_OFFSETS) + number) % 3)
+                  for number in range(first, first + count))
 
 
 # Arguments of the literal-code frames. The first block of each counts runs of one code: code 25 (64 to 124),
