@@ -94,3 +94,4 @@ literal-codes-2-ci,make test on a clean clone of 44c4541 with an empty HOME (11 
 literal-codes-2-fault-0-24,bench of releases 1.0; 1.1; 2.0 and 1.2 on clean clones of 44c4541 with the test for literal-length codes 0-15; 16-19; 20-21; 22-23 or 24 inverted alone (each fails workload; apb and one to four other runs),,,,,,,,
 literal-codes-2-ci2,make test on a clean clone of eab01aa with an empty HOME (11 passed; 1578 s; release 1.0 mutants 26 of 30),,,,,,,,
 literal-codes-2-eco-bench,bench of release 1.1 on the working copy after the site lists were simplified (make test-eco: 17 of 17 items; four-state check passed; cases unchanged),,,,,,,,
+literal-codes-2-ci3,make test on a clean clone of f6123db with an empty HOME (11 passed; 1267 s),,,,,,,,
